@@ -55,6 +55,7 @@ module cowra_llr #(
     logic         ts_root;
     logic         ring_root;
     logic         rst;
+    logic         stats_rst;
     logic         ts_rst;
     logic         ring_rst;
 
@@ -255,19 +256,22 @@ module cowra_llr #(
     reset_sync u_core_reset_sync (
         .clk         (clk),
         .rst_n_async (core_rst_n),
-        .rst         (rst)
+        .rst         (rst),
+        .rst_copy    (stats_rst)
     );
 
     reset_sync u_ts_reset_sync (
         .clk         (ts_root),
         .rst_n_async (ts_rst_n),
-        .rst         (ts_rst)
+        .rst         (ts_rst),
+        .rst_copy    ()
     );
 
     reset_sync u_ring_reset_sync (
         .clk         (ring_root),
         .rst_n_async (ring_rst_n),
-        .rst         (ring_rst)
+        .rst         (ring_rst),
+        .rst_copy    ()
     );
 
     // =========================================================================
@@ -311,7 +315,7 @@ module cowra_llr #(
 
     stats_counters u_stats_counters (
         .clk      (clk),
-        .rst      (rst),
+        .rst      (stats_rst),
         .clear    (stats_clear),
         .inc      ({rx_stat_inc[153:140], tx_stat_inc, rx_stat_inc[139:0]}),
         .rd_en    (stat_rd_en),

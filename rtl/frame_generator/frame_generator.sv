@@ -147,6 +147,15 @@ module frame_generator
         return result;
     endfunction
 
+    // Lanes under the FCS, from the covered byte count
+    function automatic logic [63:0] covered_lanes(input logic [6:0] covered);
+        logic [63:0] result;
+        for (int j = 0; j < 64; j++) begin
+            result[j] = (7'(j) < covered);
+        end
+        return result;
+    endfunction
+
     function automatic logic [13:0] wrap_length(input logic [14:0] value);
         logic [14:0] result;
         result = value;
@@ -198,13 +207,19 @@ module frame_generator
     logic [1:0]        epoch;
     logic [30:0]       prbs_state;
     logic [31:0]       frame_index;
+    logic [31:0]       frame_index_following;
     logic [11:0]       seq;
+    logic [11:0]       seq_following;
     logic [15:0]       pause_count;
+    logic              pause_running;
+    logic [7:0]        record_class_hot;
 
     // Word emission
     logic              emit_active;
     logic [13:0]       emit_remaining;
     logic [6:0]        emit_covered;
+    logic [63:0]       emit_lanes;
+    logic [63:0]       record_lanes;
     frame_info_t       emit_info;
     logic              advance;
     logic              start;
@@ -297,9 +312,9 @@ module frame_generator
     logic        window_room;
     logic [11:0] ring_distance;
     logic        ring_room;
-    logic [15:0] available;
-    logic        credit_gated;
-    logic [8:0]  credit_need;
+    logic [7:0]  room_charged;
+    logic [7:0]  room_single;
+    logic [7:0]  class_room;
     logic        credit_room;
     logic        can_start;
 
@@ -307,23 +322,25 @@ module frame_generator
     assign window_room     = (window_distance < 12'd512);
     assign ring_distance   = record.end_unit - free_pointer[15:4];
     assign ring_room       = (record.offset == free_pointer) | (ring_distance < 12'd2048);
-    assign credit_need     = charge_valid ? charged_need : {1'b0, record.units};
-    assign credit_room     = ~credit_gated | (~available[15] & (available[14:0] >= {6'd0, credit_need}));
-    assign paused          = (pause_count != 16'd0);
+    assign paused          = pause_running;
 
     // The charge of the frame started one cycle earlier is not yet in the
     // available credit, so a frame of the same class needs its units too.
     // The sum is formed when the record loads.
+    //
+    // Every class is compared with both needs, and the one-hot class of the
+    // record picks a result, so the class and charge_valid only select.
     always_comb begin
-        available    = credit_available[15:0];
-        credit_gated = credit_enable[0];
-        for (int c = 1; c < 8; c++) begin
-            if (record.class_id == 3'(c)) begin
-                available    = credit_available[16*c +: 16];
-                credit_gated = credit_enable[c];
-            end
+        for (int c = 0; c < 8; c++) begin
+            room_charged[c] = ~credit_available[16*c + 15]
+                            & (credit_available[16*c +: 15] >= {6'd0, charged_need});
+            room_single[c]  = ~credit_available[16*c + 15]
+                            & (credit_available[16*c +: 15] >= {7'd0, record.units});
+            class_room[c]   = ~credit_enable[c] | (charge_valid ? room_charged[c] : room_single[c]);
         end
     end
+
+    assign credit_room = |(record_class_hot & class_room);
 
     assign can_start = record_valid & window_room & ring_room & ~paused & template_hit & ~replay_commit & ~engine_stop;
     assign start     = advance & ~emit_active & can_start & credit_room;
@@ -445,47 +462,59 @@ module frame_generator
     // =========================================================================
     always_ff @(posedge clk) begin
         if (rst) begin
-            slot_pending   <= 2'b00;
-            slot_template  <= '0;
-            slot_class     <= '0;
-            slot_alternate <= 2'b00;
-            slot_step      <= '0;
-            slot_length    <= '0;
-            slot_count     <= '0;
-            fill_slot      <= 1'b0;
-            sequencer      <= '{active: 1'b0, slot: 1'b1, default: '0};
-            record_valid   <= 1'b0;
-            record         <= '0;
-            charged_need   <= 9'd0;
-            epoch          <= 2'd0;
-            prbs_state     <= 31'h7FFF_FFFF;
-            frame_index    <= 32'd0;
-            seq            <= 12'd0;
-            pause_count    <= 16'd0;
-            emit_active    <= 1'b0;
-            emit_remaining <= 14'd0;
-            emit_covered   <= 7'd0;
-            emit_info      <= '0;
+            slot_pending          <= 2'b00;
+            slot_template         <= '0;
+            slot_class            <= '0;
+            slot_alternate        <= 2'b00;
+            slot_step             <= '0;
+            slot_length           <= '0;
+            slot_count            <= '0;
+            fill_slot             <= 1'b0;
+            sequencer             <= '{active: 1'b0, slot: 1'b1, default: '0};
+            record_valid          <= 1'b0;
+            record                <= '0;
+            charged_need          <= 9'd0;
+            epoch                 <= 2'd0;
+            prbs_state            <= 31'h7FFF_FFFF;
+            frame_index           <= 32'd0;
+            frame_index_following <= 32'd1;
+            seq                   <= 12'd0;
+            seq_following         <= 12'd1;
+            pause_count           <= 16'd0;
+            pause_running         <= 1'b0;
+            record_class_hot      <= 8'd1;
+            emit_active           <= 1'b0;
+            emit_remaining        <= 14'd0;
+            emit_covered          <= 7'd0;
+            emit_lanes            <= '0;
+            record_lanes          <= '0;
+            emit_info             <= '0;
         end else begin
             // Received PAUSE
             if (pause_valid) begin
-                pause_count <= pause_quanta;
-            end else if (paused) begin
-                pause_count <= pause_count - 16'd1;
+                pause_count   <= pause_quanta;
+                pause_running <= (pause_quanta != 16'd0);
+            end else if (pause_running) begin
+                pause_count   <= pause_count - 16'd1;
+                pause_running <= (pause_count != 16'd1);
             end
 
             if (restore_now) begin
                 // Cut: back to the oldest frame not completely in the ring
-                record         <= checkpoint_restore.frame;
-                record_valid   <= 1'b1;
-                sequencer      <= checkpoint_restore.after;
-                prbs_state     <= checkpoint_restore.prbs;
-                frame_index    <= checkpoint_restore.index;
-                seq            <= checkpoint_restore.seq;
-                emit_active    <= 1'b0;
+                record                <= checkpoint_restore.frame;
+                record_class_hot      <= 8'd1 << checkpoint_restore.frame.class_id;
+                record_lanes          <= covered_lanes(checkpoint_restore.frame.covered);
+                record_valid          <= 1'b1;
+                sequencer             <= checkpoint_restore.after;
+                prbs_state            <= checkpoint_restore.prbs;
+                frame_index           <= checkpoint_restore.index;
+                frame_index_following <= checkpoint_restore.index + 32'd1;
+                seq                   <= checkpoint_restore.seq;
+                seq_following         <= checkpoint_restore.seq + 12'd1;
+                emit_active           <= 1'b0;
                 // Two epochs may be in flight during one drain, so a third
                 // value keeps the oldest words distinct
-                epoch          <= epoch + 2'd1;
+                epoch                 <= epoch + 2'd1;
                 for (int k = 0; k < 2; k++) begin
                     if (k[0] != checkpoint_restore.frame.slot) begin
                         slot_pending[k] <= ~slot_free[k] & ~(checkpoint_restore.after.active & (checkpoint_restore.after.slot == k[0]));
@@ -501,18 +530,23 @@ module frame_generator
                 // Records
                 sequencer <= sequencer_next;
                 if (record_produce) begin
-                    record       <= record_next;
-                    record_valid <= 1'b1;
-                    charged_need <= {1'b0, record_next.units} + ((record_next.class_id == record.class_id) ? {1'b0, record.units} : 9'd0);
+                    record           <= record_next;
+                    record_class_hot <= 8'd1 << record_next.class_id;
+                    record_lanes     <= covered_lanes(record_next.covered);
+                    record_valid     <= 1'b1;
+                    charged_need     <= {1'b0, record_next.units} + ((record_next.class_id == record.class_id) ? {1'b0, record.units} : 9'd0);
                 end else if (start) begin
                     record_valid <= 1'b0;
                 end
 
-                // Frame start and words
+                // Frame start and words. Both numbers step from registers that hold them plus one,
+                // so start selects and never reaches an incrementer's carry.
                 if (start) begin
-                    seq         <= seq + 12'd1;
-                    frame_index <= frame_index + 32'd1;
-                    emit_active <= (record.length > 14'd64);
+                    seq                   <= seq_following;
+                    seq_following         <= seq_following + 12'd1;
+                    frame_index           <= frame_index_following;
+                    frame_index_following <= frame_index_following + 32'd1;
+                    emit_active           <= (record.length > 14'd64);
                 end else if (emit_word) begin
                     emit_active <= (emit_remaining > 14'd64);
                     prbs_state  <= prbs_advanced;
@@ -524,6 +558,7 @@ module frame_generator
                 if (!emit_active) begin
                     emit_remaining     <= record.length - 14'd64;
                     emit_covered       <= covered_bytes(record.length - 14'd64);
+                    emit_lanes         <= covered_lanes(covered_bytes(record.length - 14'd64));
                     emit_info.length   <= record.length;
                     emit_info.class_id <= record.class_id;
                     emit_info.seq      <= seq;
@@ -533,11 +568,13 @@ module frame_generator
                 end else if (emit_word) begin
                     emit_remaining <= emit_remaining - 14'd64;
                     emit_covered   <= covered_bytes(emit_remaining - 14'd64);
+                    emit_lanes     <= covered_lanes(covered_bytes(emit_remaining - 14'd64));
                 end
 
                 if (engine_start) begin
-                    prbs_state  <= prbs_seed;
-                    frame_index <= 32'd0;
+                    prbs_state            <= prbs_seed;
+                    frame_index           <= 32'd0;
+                    frame_index_following <= 32'd1;
                 end
 
                 // STOP abandons the SENDs but not the frame under way
@@ -650,29 +687,36 @@ module frame_generator
     // =========================================================================
     // G2: word and CRC partial sums
     // =========================================================================
+    logic [511:0]     header;
+    logic [63:0]      payload_lanes;
+    logic [63:0]      header_lanes;
     logic [511:0]     formed;
     logic [511:0]     crc_input;
     logic [3:0][31:0] partial;
 
+    // Lane enables come from lane masks held beside the covered counts, so
+    // emit_active gates 128 lanes rather than driving a 512-bit select.
+    // A header word always covers lanes 0 to 3.
+    assign payload_lanes = {64{emit_active}} & emit_lanes;
+    assign header_lanes  = {64{~emit_active}} & record_lanes;
+
     always_comb begin
-        formed = emit_active ? prbs_bits : template_data;
-        if (!emit_active) begin
-            formed[12*8 +: 8] = 8'h88;
-            formed[13*8 +: 8] = 8'hB5;
-            formed[14*8 +: 8] = 8'h01;
-            formed[15*8 +: 8] = {5'd0, record.class_id};
-            formed[16*8 +: 8] = {4'd0, seq[11:8]};
-            formed[17*8 +: 8] = seq[7:0];
-        end
+        header = template_data;
+        header[12*8 +: 8] = 8'h88;
+        header[13*8 +: 8] = 8'hB5;
+        header[14*8 +: 8] = 8'h01;
+        header[15*8 +: 8] = {5'd0, record.class_id};
+        header[16*8 +: 8] = {4'd0, seq[11:8]};
+        header[17*8 +: 8] = seq[7:0];
         for (int j = 0; j < 64; j++) begin
-            if (j >= int'(word_covered)) begin
-                formed[8*j +: 8] = 8'd0;
-            end
+            formed[8*j +: 8] = ({8{payload_lanes[j]}} & prbs_bits[8*j +: 8])
+                             | ({8{header_lanes[j]}} & header[8*j +: 8]);
         end
         crc_input = formed;
         // Inverting the first four bytes stands for the all-ones start value
-        if (!emit_active) begin
-            crc_input[31:0] = ~formed[31:0];
+        for (int j = 0; j < 4; j++) begin
+            crc_input[8*j +: 8] = ({8{payload_lanes[j]}} & prbs_bits[8*j +: 8])
+                                | ({8{header_lanes[j]}} & ~header[8*j +: 8]);
         end
         for (int g = 0; g < 4; g++) begin
             for (int i = 0; i < 32; i++) begin
@@ -695,10 +739,10 @@ module frame_generator
 
     assign word_sum = g2_partial[0] ^ g2_partial[1] ^ g2_partial[2] ^ g2_partial[3];
 
+    // Without a reset, so the late advance reaches only a clock gate enable.
+    // A frame's first word loads the remainder before any use.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            g3_remainder <= 32'd0;
-        end else if (advance && g2.valid && (g2.covered != 7'd0)) begin
+        if (advance && g2.valid && (g2.covered != 7'd0)) begin
             if (g2.sop) begin
                 g3_remainder <= word_sum;
             end else begin

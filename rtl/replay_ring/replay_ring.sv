@@ -118,9 +118,11 @@ module replay_ring (
     // =========================================================================
     // Banks
     // =========================================================================
+    // The read selects, because it is settled before the late write enable.
+    // A bank is never read and written in one cycle.
     always_comb begin
         for (int b = 0; b < 8; b++) begin
-            bank_address[b] = bank_write[b] ? write_row[b] : read_row[b];
+            bank_address[b] = bank_read[b] ? read_row[b] : write_row[b];
         end
     end
 

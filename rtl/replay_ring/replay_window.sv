@@ -126,6 +126,7 @@ module replay_window (
     read_control_t      read_control;
     read_control_t      output_control;
     logic [7:0][127:0]  bank_q;
+    logic [4:0][7:0]    unit_bank;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -134,6 +135,21 @@ module replay_window (
         end else begin
             read_control   <= issue_control;
             output_control <= read_control;
+        end
+    end
+
+    // One-hot bank of each window unit, decoded a cycle ahead so the select
+    // is one AND-OR level
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 5; k++) begin
+            unit_bank[k] <= 8'd1 << (read_control.first_bank + 3'(k));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst && output_control.valid) begin
+            assert (unit_bank[0] == (8'd1 << output_control.first_bank))
+                else $error("replay_window: unit select differs from the first bank");
         end
     end
 
@@ -153,6 +169,7 @@ module replay_window (
     logic               select_first;
     logic [3:0]         select_byte;
     logic [4:0][127:0]  units;
+    logic [4:0][127:0]  units_next;
     logic [2:0]         select_bank_unused;
 
     always_ff @(posedge clk) begin
@@ -173,11 +190,18 @@ module replay_window (
         end
     end
 
+    always_comb begin
+        for (int k = 0; k < 5; k++) begin
+            units_next[k] = '0;
+            for (int b = 0; b < 8; b++) begin
+                units_next[k] |= {128{unit_bank[k][b]}} & bank_q[b];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (output_control.valid) begin
-            for (int k = 0; k < 5; k++) begin
-                units[k] <= bank_q[output_control.first_bank + 3'(k)];
-            end
+            units <= units_next;
         end
     end
 

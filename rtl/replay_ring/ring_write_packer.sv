@@ -46,6 +46,23 @@ module ring_write_packer (
     logic [639:0] image;
     logic [15:0]  pointer_next;
     logic [127:0] merge_next;
+    logic [3:0]   high_offset_n;
+    logic [319:0] shifted_low;
+    logic [319:0] shifted_high;
+
+    logic [7:0][4:0] bank_unit;
+
+    // Unit k of the image goes to bank first_bank + k, and banks beyond the
+    // fifth unit repeat the last one, as the binary select did
+    function automatic logic [7:0][4:0] units_of_banks(input logic [2:0] first);
+        logic [7:0][4:0] result;
+        logic [2:0]      unit_index;
+        for (int b = 0; b < 8; b++) begin
+            unit_index = 3'(b) - first;
+            result[b]  = unit_index[2] ? 5'b10000 : (5'd1 << unit_index[1:0]);
+        end
+        return result;
+    endfunction
 
     // =========================================================================
     // Image of the five units touched
@@ -56,7 +73,11 @@ module ring_write_packer (
     assign end_byte    = {3'd0, byte_offset} + word_bytes;
     assign last_unit   = 3'((end_byte - 7'd1) >> 4);
     assign tail_unit   = 3'(end_byte >> 4);
-    assign shifted     = {128'd0, write_data} << {byte_offset, 3'd0};
+    // The upper units shift by an inverted copy of the offset, which halves
+    // the load on each offset flop
+    assign shifted_low  = 320'({128'd0, write_data} << {byte_offset, 3'd0});
+    assign shifted_high = 320'(({128'd0, write_data} << {~high_offset_n, 3'd0}) >> 320);
+    assign shifted      = {shifted_high, shifted_low};
     assign merge_mask  = ~(128'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_FFFF_FFFF << {byte_offset, 3'd0});
     assign image       = shifted | {512'd0, merge & merge_mask};
 
@@ -71,9 +92,9 @@ module ring_write_packer (
             unit_index    = 3'(b) - first_bank;
             bank_write[b] = write_valid & (unit_index <= last_unit);
             bank_row[b]   = pointer[14:7] + ((3'(b) < first_bank) ? 8'd1 : 8'd0);
-            bank_data[b]  = image[128*unit_index[1:0] +: 128];
-            if (unit_index[2]) begin
-                bank_data[b] = image[512 +: 128];
+            bank_data[b]  = '0;
+            for (int u = 0; u < 5; u++) begin
+                bank_data[b] |= {128{bank_unit[b][u]}} & image[128*u +: 128];
             end
         end
     end
@@ -89,16 +110,22 @@ module ring_write_packer (
     always_ff @(posedge clk) begin
         if (rst) begin
             pointer           <= 16'd0;
+            high_offset_n     <= 4'hF;
+            bank_unit         <= units_of_banks(3'd0);
             merge             <= 128'd0;
             committed_pointer <= 16'd0;
             committed_merge   <= 128'd0;
             frame_offset      <= 15'd0;
         end else if (restore) begin
-            pointer <= committed_pointer;
-            merge   <= committed_merge;
+            pointer       <= committed_pointer;
+            high_offset_n <= ~committed_pointer[3:0];
+            bank_unit     <= units_of_banks(committed_pointer[6:4]);
+            merge         <= committed_merge;
         end else if (write_valid) begin
-            pointer <= pointer_next;
-            merge   <= merge_next;
+            pointer       <= pointer_next;
+            high_offset_n <= ~pointer_next[3:0];
+            bank_unit     <= units_of_banks(pointer_next[6:4]);
+            merge         <= merge_next;
             if (write_sop) begin
                 frame_offset <= pointer[14:0];
             end

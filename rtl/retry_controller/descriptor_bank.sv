@@ -37,9 +37,10 @@ module descriptor_bank #(
 
     logic                    drain;
     logic                    bypass_hit;
-    logic [33:0]             bypass_data;
+    logic [DEPTH-1:0]        bypass_match;
     logic                    stage1_valid;
     logic                    stage1_hit;
+    logic [DEPTH-1:0]        stage1_match;
     logic [33:0]             stage1_bypass;
     logic                    stage2_hit;
     logic [33:0]             stage2_bypass;
@@ -102,16 +103,23 @@ module descriptor_bank #(
     // =========================================================================
     // A row is written at most once between frees, so at most one entry
     // matches.
+    //
+    // Only the match is registered with the read. The matching entry is
+    // valid, so no write lands on it and no drain runs in the read cycle,
+    // and its data is taken one cycle later, off the read row path.
     always_comb begin
-        bypass_hit  = 1'b0;
-        bypass_data = 34'd0;
         for (int i = 0; i < DEPTH; i++) begin
-            if (entry_valid[i] && (entry_row[i] == read_row)) begin
-                bypass_hit  = 1'b1;
-                bypass_data = entry_data[i];
+            bypass_match[i] = entry_valid[i] && (entry_row[i] == read_row);
+        end
+        stage1_bypass = 34'd0;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (stage1_match[i]) begin
+                stage1_bypass = entry_data[i];
             end
         end
     end
+
+    assign bypass_hit = |bypass_match;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -126,7 +134,7 @@ module descriptor_bank #(
     end
 
     always_ff @(posedge clk) begin
-        stage1_bypass <= bypass_data;
+        stage1_match  <= bypass_match;
         stage2_bypass <= stage1_bypass;
         if (stage1_valid) begin
             stage2_ram <= bank_rdata;

@@ -70,6 +70,7 @@ module retry_controller (
     // =========================================================================
     logic [11:0] oldest;
     logic [11:0] next;
+    logic [11:0] next_following;
     logic [11:0] free_issue;
     logic [15:0] pointer_free;
     logic [11:0] seq_free;
@@ -528,8 +529,9 @@ module retry_controller (
     // =========================================================================
     always_ff @(posedge clk) begin
         if (rst) begin
-            oldest       <= 12'd0;
-            next         <= 12'd0;
+            oldest         <= 12'd0;
+            next           <= 12'd0;
+            next_following <= 12'd1;
             free_issue   <= 12'd0;
             seq_free     <= 12'd0;
             pointer_free <= 16'd0;
@@ -537,8 +539,11 @@ module retry_controller (
             if (ack_apply) begin
                 oldest <= ctl_expect;
             end
+            // The step comes from a register holding next plus one, so the
+            // late enter_valid only selects
             if (enter_valid) begin
-                next <= next + 12'd1;
+                next           <= next_following;
+                next_following <= next_following + 12'd1;
             end
             if (fast_free) begin
                 free_issue   <= ctl_expect;
@@ -604,16 +609,37 @@ module retry_controller (
     logic [7:0]       charge_hit;
     logic [7:0][15:0] consumed_charged;
     logic [7:0][15:0] consumed_next;
-    logic [7:0][15:0] available_uncharged;
-    logic [7:0][15:0] available_with_charge;
+    logic [7:0][15:0] received_uncharged;
+    logic [7:0][15:0] received_with_charge;
+    logic [7:0][15:0] received_restored;
+    logic [7:0][15:0] held_uncharged;
+    logic [7:0][15:0] held_with_charge;
+    logic [7:0][15:0] held_restored;
+    logic [7:0][15:0] received_charged;
+    logic [7:0][15:0] held_charged;
     logic [7:0][15:0] available_charged;
     logic [7:0][15:0] available_restored;
     logic [7:0][15:0] available;
     logic [7:0]       enter_units;
     logic             restore_held;
     logic             available_restore;
+    logic             enter_held;
+    logic [2:0]       enter_held_class;
+    logic [7:0]       enter_held_units;
+    logic [7:0][15:0] committed_total;
 
     assign enter_units = 8'((enter_length + 14'd63) >> 6);
+
+    // A frame that enters is added to the committed totals one cycle later
+    // from registers, because enter_valid arrives late from the east choice.
+    // Until then committed_total adds it. Frames never enter in a commit
+    // cycle, so the pending frame is always in the totals by the restore.
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            committed_total[c] = consumed_committed[c]
+                               + ((enter_held && (enter_held_class == 3'(c))) ? {8'd0, enter_held_units} : 16'd0);
+        end
+    end
 
     // The restore from the generator reaches this unit late and drives many
     // flops, so the consumed totals take it one cycle later from a register.
@@ -621,16 +647,24 @@ module retry_controller (
     // still hold then and nothing is charged in the cycle after.
     // The sums with the charge are formed for every class, and the late
     // charge_valid only picks them, so it stays off the adders.
+    // Every difference is formed for the received totals and for the held
+    // ones, and ctl_valid selects last, so it stays off the subtractors.
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            returned_next[c] = ctl_valid ? ctl_credit[16*c +: 16] : returned[c];
+            returned_next[c]         = ctl_valid ? ctl_credit[16*c +: 16] : returned[c];
             charge_hit[c]            = charge_valid && (charge_class == 3'(c));
             consumed_charged[c]      = charge_hit[c] ? (consumed[c] + {8'd0, charge_units}) : consumed[c];
-            consumed_next[c]         = restore_held ? consumed_committed[c] : consumed_charged[c];
-            available_uncharged[c]   = returned_next[c] - consumed[c];
-            available_with_charge[c] = returned_next[c] - consumed[c] - {8'd0, charge_units};
-            available_charged[c]     = charge_hit[c] ? available_with_charge[c] : available_uncharged[c];
-            available_restored[c]    = returned_next[c] - consumed_committed[c];
+            consumed_next[c]         = restore_held ? committed_total[c] : consumed_charged[c];
+            received_uncharged[c]    = ctl_credit[16*c +: 16] - consumed[c];
+            received_with_charge[c]  = ctl_credit[16*c +: 16] - consumed[c] - {8'd0, charge_units};
+            received_restored[c]     = ctl_credit[16*c +: 16] - committed_total[c];
+            held_uncharged[c]        = returned[c] - consumed[c];
+            held_with_charge[c]      = returned[c] - consumed[c] - {8'd0, charge_units};
+            held_restored[c]         = returned[c] - committed_total[c];
+            received_charged[c]      = charge_hit[c] ? received_with_charge[c] : received_uncharged[c];
+            held_charged[c]          = charge_hit[c] ? held_with_charge[c] : held_uncharged[c];
+            available_charged[c]     = ctl_valid ? received_charged[c] : held_charged[c];
+            available_restored[c]    = ctl_valid ? received_restored[c] : held_restored[c];
         end
     end
 
@@ -646,14 +680,20 @@ module retry_controller (
             consumed_committed <= '0;
             available          <= '0;
             restore_held       <= 1'b0;
+            enter_held         <= 1'b0;
+            enter_held_class   <= 3'd0;
+            enter_held_units   <= 8'd0;
         end else begin
-            returned     <= returned_next;
-            consumed     <= consumed_next;
-            restore_held <= restore;
+            returned         <= returned_next;
+            consumed         <= consumed_next;
+            restore_held     <= restore;
+            enter_held       <= enter_valid;
+            enter_held_class <= enter_class;
+            enter_held_units <= enter_units;
             for (int c = 0; c < 8; c++) begin
                 available[c] <= available_restore ? available_restored[c] : available_charged[c];
-                if (enter_valid && (enter_class == 3'(c))) begin
-                    consumed_committed[c] <= consumed_committed[c] + {8'd0, enter_units};
+                if (enter_held && (enter_held_class == 3'(c))) begin
+                    consumed_committed[c] <= consumed_committed[c] + {8'd0, enter_held_units};
                 end
             end
         end

@@ -149,14 +149,16 @@ module script_engine #(
         R_TEMPLATE_DATA
     } req_state_t;
 
-    // Storm counts are added as a carry-save tree of 3:2 compressors
+    // Storm counts are added in slot pairs, then as a carry-save tree of
+    // 3:2 compressors
     localparam int STORM_WIDTH = 16 + $clog2(TRIGGER_SLOTS);
+    localparam int STORM_PAIRS = (TRIGGER_SLOTS + 1) / 2;
 
     typedef logic [STORM_WIDTH-1:0] storm_term_t;
 
     function automatic int storm_terms_after(input int levels);
         int count;
-        count = TRIGGER_SLOTS;
+        count = STORM_PAIRS;
         for (int level = 0; level < levels; level++) begin
             count = 2 * (count / 3) + (count % 3);
         end
@@ -281,15 +283,15 @@ module script_engine #(
     logic        corrupt_following;
     logic        drop_following;
     logic        storm_following;
-    storm_term_t storm_masked [2][TRIGGER_SLOTS];
-    storm_term_t storm_terms [2][TRIGGER_SLOTS];
-    storm_term_t storm_sum_d [2];
-    storm_term_t storm_carry_d [2];
-    storm_term_t storm_sum [2];
-    storm_term_t storm_carry [2];
-    storm_term_t storm_chosen_sum;
-    storm_term_t storm_chosen_carry;
-    storm_term_t storm_total;
+    storm_term_t storm_masked [2][STORM_PAIRS*2];
+    storm_term_t storm_both   [2][STORM_PAIRS];
+    storm_term_t storm_pair_d [2][STORM_PAIRS];
+    storm_term_t storm_pair   [2][STORM_PAIRS];
+    storm_term_t storm_sum    [2];
+    storm_term_t storm_carry  [2];
+    storm_term_t storm_total  [2];
+    logic [15:0] storm_count  [2];
+    logic        match_hit    [2][STORM_PAIRS*2];
 
     // =========================================================================
     // Request decode
@@ -320,45 +322,58 @@ module script_engine #(
     // Register read mux
     // =========================================================================
 
+    // The address is decoded into one-hot selects first, and every source is
+    // gated by its own select into one OR, so no address bit drives a wide
+    // multiplexer.
+    logic [TRIGGER_SLOTS-1:0] read_slot;
+    logic [4:0]               read_field;
+    logic [7:0]               read_credit;
+    logic                     read_credit_page;
+
     always_comb begin
-        slot_rdata = '0;
         for (int s = 0; s < TRIGGER_SLOTS; s++) begin
-            if (req_slot == 5'(s)) begin
-                case (req_addr[2:0])
-                    SLOT_INDEX:    slot_rdata = slot_index[s];
-                    SLOT_CONTROL:  slot_rdata = {slot_storm[s], 12'd0, slot_fired[s], slot_action[s], slot_armed[s]};
-                    SLOT_NS:       slot_rdata = slot_stamp[s][31:0];
-                    SLOT_SEC:      slot_rdata = slot_stamp[s][63:32];
-                    SLOT_SEC_HIGH: slot_rdata = {16'd0, slot_stamp[s][79:64]};
-                    default:       slot_rdata = '0;
-                endcase
-            end
+            read_slot[s] = req_slots && (req_slot == 5'(s));
+        end
+        for (int f = 0; f < 5; f++) begin
+            read_field[f] = (req_addr[2:0] == 3'(f));
+        end
+        read_credit_page = (req_addr[15:4] == 12'h001);
+        for (int c = 0; c < 8; c++) begin
+            read_credit[c] = read_credit_page && (req_addr[2:0] == 3'(c));
         end
     end
 
     always_comb begin
-        reg_rdata = '0;
-        if (req_slot_valid) begin
-            reg_rdata = slot_rdata;
-        end else if (req_addr[15:4] == 12'h001) begin
-            if (req_addr[3]) begin
-                reg_rdata = {16'd0, lcw_credit[16 * req_addr[2:0] +: 16]};
-            end else begin
-                reg_rdata = {credit_consumed[16 * req_addr[2:0] +: 16], credit_returned[16 * req_addr[2:0] +: 16]};
-            end
-        end else begin
-            case (req_addr)
-                ADDR_ID:            reg_rdata = BLOCK_ID;
-                ADDR_STATUS:        reg_rdata = {17'd0, pc, 3'd0, mem_held, paused, replay_active, fault, running};
-                ADDR_ACK_TIMEOUT:   reg_rdata = {12'd0, ack_timeout};
-                ADDR_CREDIT_ENABLE: reg_rdata = {24'd0, credit_enable};
-                ADDR_PAUSE_QUANTA:  reg_rdata = {16'd0, pause_quanta_cfg};
-                ADDR_PRBS_SEED:     reg_rdata = {1'b0, prbs_seed};
-                ADDR_WINDOW:        reg_rdata = {4'd0, window_next, 4'd0, window_oldest};
-                ADDR_RX_EXPECTED:   reg_rdata = {20'd0, rx_expected};
-                default:            reg_rdata = '0;
-            endcase
+        slot_rdata = '0;
+        for (int s = 0; s < TRIGGER_SLOTS; s++) begin
+            slot_rdata |= {32{read_slot[s] && read_field[SLOT_INDEX]}} & slot_index[s];
+            slot_rdata |= {32{read_slot[s] && read_field[SLOT_CONTROL]}}
+                        & {slot_storm[s], 12'd0, slot_fired[s], slot_action[s], slot_armed[s]};
+            slot_rdata |= {32{read_slot[s] && read_field[SLOT_NS]}} & slot_stamp[s][31:0];
+            slot_rdata |= {32{read_slot[s] && read_field[SLOT_SEC]}} & slot_stamp[s][63:32];
+            slot_rdata |= {32{read_slot[s] && read_field[SLOT_SEC_HIGH]}} & {16'd0, slot_stamp[s][79:64]};
         end
+    end
+
+    always_comb begin
+        reg_rdata = slot_rdata;
+        for (int c = 0; c < 8; c++) begin
+            if (read_credit[c]) begin
+                reg_rdata |= req_addr[3] ? {16'd0, lcw_credit[16*c +: 16]}
+                                         : {credit_consumed[16*c +: 16], credit_returned[16*c +: 16]};
+            end
+        end
+        case (req_addr)
+            ADDR_ID:            reg_rdata |= BLOCK_ID;
+            ADDR_STATUS:        reg_rdata |= {17'd0, pc, 3'd0, mem_held, paused, replay_active, fault, running};
+            ADDR_ACK_TIMEOUT:   reg_rdata |= {12'd0, ack_timeout};
+            ADDR_CREDIT_ENABLE: reg_rdata |= {24'd0, credit_enable};
+            ADDR_PAUSE_QUANTA:  reg_rdata |= {16'd0, pause_quanta_cfg};
+            ADDR_PRBS_SEED:     reg_rdata |= {1'b0, prbs_seed};
+            ADDR_WINDOW:        reg_rdata |= {4'd0, window_next, 4'd0, window_oldest};
+            ADDR_RX_EXPECTED:   reg_rdata |= {20'd0, rx_expected};
+            default:            ;
+        endcase
     end
 
     // =========================================================================
@@ -775,26 +790,43 @@ module script_engine #(
 
     // Both choices are registered from the next slot state, so the outputs
     // hold for the frame that can start in any cycle, the one right after a
-    // frame_start included. Only the final carry-propagate add and the
-    // saturation are left after the registers.
+    // frame_start included.
     //
     // The storm counts are masked by action, armed flag and exclusion beside
-    // the compares, so a match gates its term with one AND in front of the
-    // tree.
+    // the compares, and each pair of slots has its sum formed ahead, so the
+    // matches only pick one of four values per pair before the registers.
+    // The tree and the final add run for both choices after the registers,
+    // and frame_started picks a finished count.
     always_comb begin
-        for (int s = 0; s < TRIGGER_SLOTS; s++) begin
+        for (int s = 0; s < STORM_PAIRS * 2; s++) begin
             storm_masked[0][s] = '0;
             storm_masked[1][s] = '0;
-            if ((slot_action_d[s] == ACTION_STORM) && !slot_excluded[s]) begin
-                if (slot_armed_kept[s]) begin
-                    storm_masked[0][s] = STORM_WIDTH'(slot_storm_d[s]);
+            match_hit[0][s]    = 1'b0;
+            match_hit[1][s]    = 1'b0;
+            if (s < TRIGGER_SLOTS) begin
+                if ((slot_action_d[s] == ACTION_STORM) && !slot_excluded[s]) begin
+                    if (slot_armed_kept[s]) begin
+                        storm_masked[0][s] = STORM_WIDTH'(slot_storm_d[s]);
+                    end
+                    if (slot_armed_fired[s]) begin
+                        storm_masked[1][s] = STORM_WIDTH'(slot_storm_d[s]);
+                    end
                 end
-                if (slot_armed_fired[s]) begin
-                    storm_masked[1][s] = STORM_WIDTH'(slot_storm_d[s]);
-                end
+                match_hit[0][s] = match_same[s];
+                match_hit[1][s] = match_following[s];
             end
-            storm_terms[0][s] = match_same[s] ? storm_masked[0][s] : '0;
-            storm_terms[1][s] = match_following[s] ? storm_masked[1][s] : '0;
+        end
+
+        for (int choice = 0; choice < 2; choice++) begin
+            for (int p = 0; p < STORM_PAIRS; p++) begin
+                storm_both[choice][p] = storm_masked[choice][2*p] + storm_masked[choice][2*p+1];
+                case ({match_hit[choice][2*p+1], match_hit[choice][2*p]})
+                    2'b01:   storm_pair_d[choice][p] = storm_masked[choice][2*p];
+                    2'b10:   storm_pair_d[choice][p] = storm_masked[choice][2*p+1];
+                    2'b11:   storm_pair_d[choice][p] = storm_both[choice][p];
+                    default: storm_pair_d[choice][p] = '0;
+                endcase
+            end
         end
     end
 
@@ -833,7 +865,7 @@ module script_engine #(
 
             if (level == 0) begin : g_first
                 for (genvar k = 0; k < COUNT; k++) begin : g_term
-                    assign terms[k] = storm_terms[choice][k];
+                    assign terms[k] = storm_pair[choice][k];
                 end
             end else begin : g_reduce
                 localparam int ABOVE        = storm_terms_after(level - 1);
@@ -856,8 +888,16 @@ module script_engine #(
             end
         end
 
-        assign storm_sum_d[choice]   = g_level[STORM_LEVELS].terms[0];
-        assign storm_carry_d[choice] = g_level[STORM_LEVELS].terms[1];
+        if (STORM_LEVELS == 0 && STORM_PAIRS == 1) begin : g_single
+            assign storm_sum[choice]   = g_level[0].terms[0];
+            assign storm_carry[choice] = '0;
+        end else begin : g_double
+            assign storm_sum[choice]   = g_level[STORM_LEVELS].terms[0];
+            assign storm_carry[choice] = g_level[STORM_LEVELS].terms[1];
+        end
+
+        assign storm_total[choice] = storm_sum[choice] + storm_carry[choice];
+        assign storm_count[choice] = (storm_total[choice] > STORM_WIDTH'(16'hFFFF)) ? 16'hFFFF : storm_total[choice][15:0];
     end
 
     always_ff @(posedge clk) begin
@@ -880,19 +920,15 @@ module script_engine #(
         end
     end
 
-    // Without a reset, so no reset gate follows the tree; the count is used
-    // only with a storm flag, and the flags are reset
+    // Without a reset, so no reset gate follows the pair choice; the count
+    // is used only with a storm flag, and the flags are reset
     always_ff @(posedge clk) begin
-        storm_sum   <= storm_sum_d;
-        storm_carry <= storm_carry_d;
+        storm_pair <= storm_pair_d;
     end
 
     assign fault_corrupt      = frame_started ? corrupt_following : corrupt_same;
     assign fault_drop         = frame_started ? drop_following : drop_same;
     assign fault_storm        = frame_started ? storm_following : storm_same;
-    assign storm_chosen_sum   = frame_started ? storm_sum[1] : storm_sum[0];
-    assign storm_chosen_carry = frame_started ? storm_carry[1] : storm_carry[0];
-    assign storm_total        = storm_chosen_sum + storm_chosen_carry;
-    assign fault_storm_count  = (storm_total > STORM_WIDTH'(16'hFFFF)) ? 16'hFFFF : storm_total[15:0];
+    assign fault_storm_count  = frame_started ? storm_count[1] : storm_count[0];
 
 endmodule
