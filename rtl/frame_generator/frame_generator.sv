@@ -312,9 +312,9 @@ module frame_generator
     logic        window_room;
     logic [11:0] ring_distance;
     logic        ring_room;
-    logic [7:0]  room_charged;
-    logic [7:0]  room_single;
-    logic [7:0]  class_room;
+    logic [15:0] available;
+    logic        credit_gated;
+    logic [8:0]  credit_need;
     logic        credit_room;
     logic        can_start;
 
@@ -328,19 +328,19 @@ module frame_generator
     // available credit, so a frame of the same class needs its units too.
     // The sum is formed when the record loads.
     //
-    // Every class is compared with both needs, and the one-hot class of the
-    // record picks a result, so the class and charge_valid only select.
+    // The class is held one-hot beside the record, so the credit of the
+    // class is picked with one AND-OR level ahead of a single compare.
     always_comb begin
+        available    = '0;
+        credit_gated = 1'b0;
         for (int c = 0; c < 8; c++) begin
-            room_charged[c] = ~credit_available[16*c + 15]
-                            & (credit_available[16*c +: 15] >= {6'd0, charged_need});
-            room_single[c]  = ~credit_available[16*c + 15]
-                            & (credit_available[16*c +: 15] >= {7'd0, record.units});
-            class_room[c]   = ~credit_enable[c] | (charge_valid ? room_charged[c] : room_single[c]);
+            available    |= {16{record_class_hot[c]}} & credit_available[16*c +: 16];
+            credit_gated |= record_class_hot[c] & credit_enable[c];
         end
     end
 
-    assign credit_room = |(record_class_hot & class_room);
+    assign credit_need = charge_valid ? charged_need : {1'b0, record.units};
+    assign credit_room = ~credit_gated | (~available[15] & (available[14:0] >= {6'd0, credit_need}));
 
     assign can_start = record_valid & window_room & ring_room & ~paused & template_hit & ~replay_commit & ~engine_stop;
     assign start     = advance & ~emit_active & can_start & credit_room;
@@ -354,19 +354,23 @@ module frame_generator
     // Templates and payload
     // =========================================================================
     template_store u_template_store (
-        .clk               (clk),
-        .rst               (rst),
-        .want_first_valid  (record_valid | sequencer.active),
-        .want_first        (record_valid ? record.template_id : record_next.template_id),
-        .want_second_valid (record_valid & sequencer.active),
-        .want_second       (record_next.template_id),
-        .lookup            (record.template_id),
-        .lookup_hit        (template_hit),
-        .lookup_data       (template_data),
-        .tmpl_rd_en        (tmpl_rd_en),
-        .tmpl_rd_addr      (tmpl_rd_addr),
-        .tmpl_rd_data      (tmpl_rd_data),
-        .loader_busy       (loader_busy)
+        .clk                 (clk),
+        .rst                 (rst),
+        .want_first_valid    (record_valid | sequencer.active),
+        .want_first          (record_valid ? record.template_id : record_next.template_id),
+        .want_second_valid   (record_valid & sequencer.active),
+        .want_second         (record_next.template_id),
+        .lookup_hold         (record.template_id),
+        .lookup_load         (record_next.template_id),
+        .lookup_restore      (checkpoint_restore.frame.template_id),
+        .lookup_take_load    (record_produce),
+        .lookup_take_restore (restore_now),
+        .lookup_hit          (template_hit),
+        .lookup_data         (template_data),
+        .tmpl_rd_en          (tmpl_rd_en),
+        .tmpl_rd_addr        (tmpl_rd_addr),
+        .tmpl_rd_data        (tmpl_rd_data),
+        .loader_busy         (loader_busy)
     );
 
     prbs31_word u_prbs (
@@ -539,13 +543,14 @@ module frame_generator
                     record_valid <= 1'b0;
                 end
 
-                // Frame start and words. Both numbers step from registers that hold them plus one,
-                // so start selects and never reaches an incrementer's carry.
+                // Frame start and words. Each number has a register holding it
+                // plus one, and that register steps from the number itself, so
+                // start only selects between two registers' values.
                 if (start) begin
                     seq                   <= seq_following;
-                    seq_following         <= seq_following + 12'd1;
+                    seq_following         <= seq + 12'd2;
                     frame_index           <= frame_index_following;
-                    frame_index_following <= frame_index_following + 32'd1;
+                    frame_index_following <= frame_index + 32'd2;
                     emit_active           <= (record.length > 14'd64);
                 end else if (emit_word) begin
                     emit_active <= (emit_remaining > 14'd64);

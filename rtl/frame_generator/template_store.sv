@@ -12,8 +12,13 @@ module template_store (
     input  logic         want_second_valid,
     input  logic [3:0]   want_second,
 
-    // Lookup for the frame at the start stage
-    input  logic [3:0]   lookup,
+    // Lookup for the frame at the start stage, given as the template it
+    // will hold next cycle: kept, loaded with a new record, or restored
+    input  logic [3:0]   lookup_hold,
+    input  logic [3:0]   lookup_load,
+    input  logic [3:0]   lookup_restore,
+    input  logic         lookup_take_load,
+    input  logic         lookup_take_restore,
     output logic         lookup_hit,
     output logic [511:0] lookup_data,
 
@@ -41,6 +46,12 @@ module template_store (
     logic              start_load;
     logic              start_target;
     logic [3:0]        start_template;
+    logic [1:0][3:0]   tag_next;
+    logic [1:0]        loaded_next;
+    logic [1:0]        hit_hold;
+    logic [1:0]        hit_load;
+    logic [1:0]        hit_restore;
+    logic [1:0]        lookup_found;
 
     // =========================================================================
     // Lookup
@@ -52,8 +63,31 @@ module template_store (
         end
     end
 
-    assign lookup_hit  = (loaded[0] & (tag[0] == lookup)) | (loaded[1] & (tag[1] == lookup));
-    assign lookup_data = (loaded[1] & (tag[1] == lookup)) ? content[1] : content[0];
+    // The hits are registered from the next tags and the next lookup, so the
+    // 512-bit select and the start condition come from flops. The late
+    // record load and restore only pick among three compares.
+    always_comb begin
+        for (int r = 0; r < 2; r++) begin
+            hit_hold[r]    = loaded_next[r] & (tag_next[r] == lookup_hold);
+            hit_load[r]    = loaded_next[r] & (tag_next[r] == lookup_load);
+            hit_restore[r] = loaded_next[r] & (tag_next[r] == lookup_restore);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            lookup_found <= 2'b00;
+        end else if (lookup_take_restore) begin
+            lookup_found <= hit_restore;
+        end else if (lookup_take_load) begin
+            lookup_found <= hit_load;
+        end else begin
+            lookup_found <= hit_hold;
+        end
+    end
+
+    assign lookup_hit  = |lookup_found;
+    assign lookup_data = lookup_found[1] ? content[1] : content[0];
 
     // =========================================================================
     // Load choice
@@ -122,18 +156,25 @@ module template_store (
     // =========================================================================
     // Registers A and B
     // =========================================================================
+    always_comb begin
+        tag_next    = tag;
+        loaded_next = loaded;
+        if (start_load) begin
+            loaded_next[start_target] = 1'b0;
+            tag_next[start_target]    = start_template;
+        end
+        if (loading && data_valid && (data_row == 3'd7)) begin
+            loaded_next[load_target] = 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             tag    <= '0;
             loaded <= 2'b00;
         end else begin
-            if (start_load) begin
-                loaded[start_target] <= 1'b0;
-                tag[start_target]    <= start_template;
-            end
-            if (loading && data_valid && (data_row == 3'd7)) begin
-                loaded[load_target] <= 1'b1;
-            end
+            tag    <= tag_next;
+            loaded <= loaded_next;
         end
     end
 

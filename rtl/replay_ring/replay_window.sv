@@ -69,6 +69,8 @@ module replay_window (
     // =========================================================================
     read_control_t      active_control;
     read_control_t      shadow_control;
+    logic [14:4]        active_unit;
+    logic [14:4]        shadow_unit;
     logic [7:0][7:0]    active_rows;
     logic [7:0][7:0]    shadow_rows;
     logic [7:0]         active_banks;
@@ -106,16 +108,20 @@ module replay_window (
     // The first word of a NAK in flight is held until its commit, which may
     // come from a later control frame of the same sequence number
     always_ff @(posedge clk) begin
-        active_rows  <= window_rows(active_address[14:4]);
+        active_unit  <= active_address[14:4];
         active_banks <= window_banks(active_address[6:4]);
         if (shadow_valid) begin
-            shadow_rows  <= window_rows(shadow_address[14:4]);
+            shadow_unit  <= shadow_address[14:4];
             shadow_banks <= window_banks(shadow_address[6:4]);
         end
     end
 
-    // The commit arrives late in the cycle, so both candidates wait in
-    // registers and the choice is one mux in front of the banks.
+    // The rows are formed after the registers, from flops, while the commit
+    // is still on its way. The commit arrives late in the cycle, so the
+    // choice is one mux in front of the banks.
+    assign active_rows = window_rows(active_unit);
+    assign shadow_rows = window_rows(shadow_unit);
+
     assign issue_control = use_shadow ? shadow_control : active_control;
     assign bank_row      = use_shadow ? shadow_rows : active_rows;
     assign bank_read     = issue_control.valid ? (use_shadow ? shadow_banks : active_banks) : 8'd0;

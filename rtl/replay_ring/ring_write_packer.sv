@@ -109,13 +109,10 @@ module ring_write_packer (
     // window, which is the checkpoint of the oldest frame not yet complete.
     always_ff @(posedge clk) begin
         if (rst) begin
-            pointer           <= 16'd0;
-            high_offset_n     <= 4'hF;
-            bank_unit         <= units_of_banks(3'd0);
-            merge             <= 128'd0;
-            committed_pointer <= 16'd0;
-            committed_merge   <= 128'd0;
-            frame_offset      <= 15'd0;
+            pointer       <= 16'd0;
+            high_offset_n <= 4'hF;
+            bank_unit     <= units_of_banks(3'd0);
+            merge         <= 128'd0;
         end else if (restore) begin
             pointer       <= committed_pointer;
             high_offset_n <= ~committed_pointer[3:0];
@@ -126,6 +123,17 @@ module ring_write_packer (
             high_offset_n <= ~pointer_next[3:0];
             bank_unit     <= units_of_banks(pointer_next[6:4]);
             merge         <= merge_next;
+        end
+    end
+
+    // Writes stop at the replay commit, so no write meets a restore, and the
+    // restore is left out of these enables.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            committed_pointer <= 16'd0;
+            committed_merge   <= 128'd0;
+            frame_offset      <= 15'd0;
+        end else if (write_valid) begin
             if (write_sop) begin
                 frame_offset <= pointer[14:0];
             end
@@ -133,6 +141,13 @@ module ring_write_packer (
                 committed_pointer <= pointer_next;
                 committed_merge   <= merge_next;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            assert (!(restore && write_valid))
+                else $error("ring_write_packer: write in a restore cycle");
         end
     end
 

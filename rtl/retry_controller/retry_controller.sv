@@ -539,11 +539,11 @@ module retry_controller (
             if (ack_apply) begin
                 oldest <= ctl_expect;
             end
-            // The step comes from a register holding next plus one, so the
-            // late enter_valid only selects
+            // next_following holds next plus one and steps from next, so the
+            // late enter_valid only selects between two registers' values
             if (enter_valid) begin
                 next           <= next_following;
-                next_following <= next_following + 12'd1;
+                next_following <= next + 12'd2;
             end
             if (fast_free) begin
                 free_issue   <= ctl_expect;
@@ -609,14 +609,8 @@ module retry_controller (
     logic [7:0]       charge_hit;
     logic [7:0][15:0] consumed_charged;
     logic [7:0][15:0] consumed_next;
-    logic [7:0][15:0] received_uncharged;
-    logic [7:0][15:0] received_with_charge;
-    logic [7:0][15:0] received_restored;
-    logic [7:0][15:0] held_uncharged;
-    logic [7:0][15:0] held_with_charge;
-    logic [7:0][15:0] held_restored;
-    logic [7:0][15:0] received_charged;
-    logic [7:0][15:0] held_charged;
+    logic [7:0][15:0] available_uncharged;
+    logic [7:0][15:0] available_with_charge;
     logic [7:0][15:0] available_charged;
     logic [7:0][15:0] available_restored;
     logic [7:0][15:0] available;
@@ -647,24 +641,16 @@ module retry_controller (
     // still hold then and nothing is charged in the cycle after.
     // The sums with the charge are formed for every class, and the late
     // charge_valid only picks them, so it stays off the adders.
-    // Every difference is formed for the received totals and for the held
-    // ones, and ctl_valid selects last, so it stays off the subtractors.
     always_comb begin
         for (int c = 0; c < 8; c++) begin
             returned_next[c]         = ctl_valid ? ctl_credit[16*c +: 16] : returned[c];
             charge_hit[c]            = charge_valid && (charge_class == 3'(c));
             consumed_charged[c]      = charge_hit[c] ? (consumed[c] + {8'd0, charge_units}) : consumed[c];
             consumed_next[c]         = restore_held ? committed_total[c] : consumed_charged[c];
-            received_uncharged[c]    = ctl_credit[16*c +: 16] - consumed[c];
-            received_with_charge[c]  = ctl_credit[16*c +: 16] - consumed[c] - {8'd0, charge_units};
-            received_restored[c]     = ctl_credit[16*c +: 16] - committed_total[c];
-            held_uncharged[c]        = returned[c] - consumed[c];
-            held_with_charge[c]      = returned[c] - consumed[c] - {8'd0, charge_units};
-            held_restored[c]         = returned[c] - committed_total[c];
-            received_charged[c]      = charge_hit[c] ? received_with_charge[c] : received_uncharged[c];
-            held_charged[c]          = charge_hit[c] ? held_with_charge[c] : held_uncharged[c];
-            available_charged[c]     = ctl_valid ? received_charged[c] : held_charged[c];
-            available_restored[c]    = ctl_valid ? received_restored[c] : held_restored[c];
+            available_uncharged[c]   = returned_next[c] - consumed[c];
+            available_with_charge[c] = returned_next[c] - consumed[c] - {8'd0, charge_units};
+            available_charged[c]     = charge_hit[c] ? available_with_charge[c] : available_uncharged[c];
+            available_restored[c]    = returned_next[c] - committed_total[c];
         end
     end
 

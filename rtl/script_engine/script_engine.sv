@@ -246,6 +246,9 @@ module script_engine #(
     logic [31:0] slot_index_before [TRIGGER_SLOTS];
     logic        slot_fired        [TRIGGER_SLOTS];
     logic [79:0] slot_stamp        [TRIGGER_SLOTS];
+    logic [79:0] slot_stamp_shown  [TRIGGER_SLOTS];
+    logic        stamp_pending     [TRIGGER_SLOTS];
+    logic [79:0] stamp_held;
     logic        slot_hit          [TRIGGER_SLOTS];
     logic        slot_written      [TRIGGER_SLOTS];
     logic        slot_excluded     [TRIGGER_SLOTS];
@@ -283,15 +286,16 @@ module script_engine #(
     logic        corrupt_following;
     logic        drop_following;
     logic        storm_following;
-    storm_term_t storm_masked [2][STORM_PAIRS*2];
-    storm_term_t storm_both   [2][STORM_PAIRS];
-    storm_term_t storm_pair_d [2][STORM_PAIRS];
-    storm_term_t storm_pair   [2][STORM_PAIRS];
-    storm_term_t storm_sum    [2];
-    storm_term_t storm_carry  [2];
-    storm_term_t storm_total  [2];
-    logic [15:0] storm_count  [2];
-    logic        match_hit    [2][STORM_PAIRS*2];
+    storm_term_t storm_value   [STORM_PAIRS*2];
+    logic        storm_take    [2][STORM_PAIRS*2];
+    storm_term_t storm_both    [STORM_PAIRS];
+    storm_term_t storm_pair    [2][STORM_PAIRS];
+    storm_term_t storm_sum_d   [2];
+    storm_term_t storm_carry_d [2];
+    storm_term_t storm_sum     [2];
+    storm_term_t storm_carry   [2];
+    storm_term_t storm_total   [2];
+    logic [15:0] storm_count   [2];
 
     // =========================================================================
     // Request decode
@@ -349,9 +353,9 @@ module script_engine #(
             slot_rdata |= {32{read_slot[s] && read_field[SLOT_INDEX]}} & slot_index[s];
             slot_rdata |= {32{read_slot[s] && read_field[SLOT_CONTROL]}}
                         & {slot_storm[s], 12'd0, slot_fired[s], slot_action[s], slot_armed[s]};
-            slot_rdata |= {32{read_slot[s] && read_field[SLOT_NS]}} & slot_stamp[s][31:0];
-            slot_rdata |= {32{read_slot[s] && read_field[SLOT_SEC]}} & slot_stamp[s][63:32];
-            slot_rdata |= {32{read_slot[s] && read_field[SLOT_SEC_HIGH]}} & {16'd0, slot_stamp[s][79:64]};
+            slot_rdata |= {32{read_slot[s] && read_field[SLOT_NS]}} & slot_stamp_shown[s][31:0];
+            slot_rdata |= {32{read_slot[s] && read_field[SLOT_SEC]}} & slot_stamp_shown[s][63:32];
+            slot_rdata |= {32{read_slot[s] && read_field[SLOT_SEC_HIGH]}} & {16'd0, slot_stamp_shown[s][79:64]};
         end
     end
 
@@ -756,6 +760,9 @@ module script_engine #(
         end
     end
 
+    // A firing's time-stamp is written one cycle late from a held copy, which
+    // keeps frame_start off the 80-bit enables. Reads in between are served
+    // from the held copy.
     for (genvar s = 0; s < TRIGGER_SLOTS; s++) begin : g_slot
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -766,6 +773,7 @@ module script_engine #(
                 slot_index_before[s] <= '1;
                 slot_fired[s]        <= 1'b0;
                 slot_stamp[s]        <= '0;
+                stamp_pending[s]     <= 1'b0;
                 hit_same[s]          <= 1'b0;
                 hit_following[s]     <= 1'b0;
             end else begin
@@ -775,13 +783,20 @@ module script_engine #(
                 slot_index[s]        <= slot_index_d[s];
                 slot_index_before[s] <= slot_index_before_d[s];
                 slot_fired[s]        <= slot_fired_d[s];
+                stamp_pending[s]     <= frame_start && slot_hit[s];
                 hit_same[s]          <= hit_same_d[s];
                 hit_following[s]     <= hit_following_d[s];
-                if (frame_start && slot_hit[s]) begin
-                    slot_stamp[s] <= stamp;
+                if (stamp_pending[s]) begin
+                    slot_stamp[s] <= stamp_held;
                 end
             end
         end
+
+        assign slot_stamp_shown[s] = stamp_pending[s] ? stamp_held : slot_stamp[s];
+    end
+
+    always_ff @(posedge clk) begin
+        stamp_held <= stamp;
     end
 
     // =========================================================================
@@ -792,39 +807,33 @@ module script_engine #(
     // hold for the frame that can start in any cycle, the one right after a
     // frame_start included.
     //
-    // The storm counts are masked by action, armed flag and exclusion beside
-    // the compares, and each pair of slots has its sum formed ahead, so the
-    // matches only pick one of four values per pair before the registers.
-    // The tree and the final add run for both choices after the registers,
-    // and frame_started picks a finished count.
+    // Each pair of slots has the sum of its two storm counts formed ahead,
+    // and the matches, gated by action, armed flag and exclusion, only pick
+    // one of four values per pair in front of the carry-save tree. The final
+    // add runs for both choices after the registers, and frame_started picks
+    // a finished count.
     always_comb begin
         for (int s = 0; s < STORM_PAIRS * 2; s++) begin
-            storm_masked[0][s] = '0;
-            storm_masked[1][s] = '0;
-            match_hit[0][s]    = 1'b0;
-            match_hit[1][s]    = 1'b0;
+            storm_value[s]   = '0;
+            storm_take[0][s] = 1'b0;
+            storm_take[1][s] = 1'b0;
             if (s < TRIGGER_SLOTS) begin
-                if ((slot_action_d[s] == ACTION_STORM) && !slot_excluded[s]) begin
-                    if (slot_armed_kept[s]) begin
-                        storm_masked[0][s] = STORM_WIDTH'(slot_storm_d[s]);
-                    end
-                    if (slot_armed_fired[s]) begin
-                        storm_masked[1][s] = STORM_WIDTH'(slot_storm_d[s]);
-                    end
-                end
-                match_hit[0][s] = match_same[s];
-                match_hit[1][s] = match_following[s];
+                storm_value[s]   = STORM_WIDTH'(slot_storm_d[s]);
+                storm_take[0][s] = (slot_action_d[s] == ACTION_STORM) && !slot_excluded[s]
+                                 && slot_armed_kept[s] && match_same[s];
+                storm_take[1][s] = (slot_action_d[s] == ACTION_STORM) && !slot_excluded[s]
+                                 && slot_armed_fired[s] && match_following[s];
             end
         end
 
-        for (int choice = 0; choice < 2; choice++) begin
-            for (int p = 0; p < STORM_PAIRS; p++) begin
-                storm_both[choice][p] = storm_masked[choice][2*p] + storm_masked[choice][2*p+1];
-                case ({match_hit[choice][2*p+1], match_hit[choice][2*p]})
-                    2'b01:   storm_pair_d[choice][p] = storm_masked[choice][2*p];
-                    2'b10:   storm_pair_d[choice][p] = storm_masked[choice][2*p+1];
-                    2'b11:   storm_pair_d[choice][p] = storm_both[choice][p];
-                    default: storm_pair_d[choice][p] = '0;
+        for (int p = 0; p < STORM_PAIRS; p++) begin
+            storm_both[p] = storm_value[2*p] + storm_value[2*p+1];
+            for (int choice = 0; choice < 2; choice++) begin
+                case ({storm_take[choice][2*p+1], storm_take[choice][2*p]})
+                    2'b01:   storm_pair[choice][p] = storm_value[2*p];
+                    2'b10:   storm_pair[choice][p] = storm_value[2*p+1];
+                    2'b11:   storm_pair[choice][p] = storm_both[p];
+                    default: storm_pair[choice][p] = '0;
                 endcase
             end
         end
@@ -889,11 +898,11 @@ module script_engine #(
         end
 
         if (STORM_LEVELS == 0 && STORM_PAIRS == 1) begin : g_single
-            assign storm_sum[choice]   = g_level[0].terms[0];
-            assign storm_carry[choice] = '0;
+            assign storm_sum_d[choice]   = g_level[0].terms[0];
+            assign storm_carry_d[choice] = '0;
         end else begin : g_double
-            assign storm_sum[choice]   = g_level[STORM_LEVELS].terms[0];
-            assign storm_carry[choice] = g_level[STORM_LEVELS].terms[1];
+            assign storm_sum_d[choice]   = g_level[STORM_LEVELS].terms[0];
+            assign storm_carry_d[choice] = g_level[STORM_LEVELS].terms[1];
         end
 
         assign storm_total[choice] = storm_sum[choice] + storm_carry[choice];
@@ -920,10 +929,11 @@ module script_engine #(
         end
     end
 
-    // Without a reset, so no reset gate follows the pair choice; the count
-    // is used only with a storm flag, and the flags are reset
+    // Without a reset, so no reset gate follows the tree; the count is used
+    // only with a storm flag, and the flags are reset
     always_ff @(posedge clk) begin
-        storm_pair <= storm_pair_d;
+        storm_sum   <= storm_sum_d;
+        storm_carry <= storm_carry_d;
     end
 
     assign fault_corrupt      = frame_started ? corrupt_following : corrupt_same;

@@ -61,17 +61,25 @@ module stats_counters (
   // ===========================================================================
   // Read and snapshot
   // ===========================================================================
-  logic        index_valid;
   logic [31:0] selected_low;
   logic [31:0] selected_high;
   logic        selected_carry;
   logic [31:0] snapshot_high;
   logic        snapshot_carry;
+  logic [COUNTERS-1:0] read_select;
 
-  assign index_valid    = rd_index < 5'(COUNTERS);
-  assign selected_low   = index_valid ? low[rd_index] : '0;
-  assign selected_high  = index_valid ? high[rd_index] : '0;
-  assign selected_carry = index_valid && carry_pending[rd_index];
+  // One-hot index into an AND-OR, so no index bit drives a wide multiplexer
+  always_comb begin
+    selected_low   = '0;
+    selected_high  = '0;
+    selected_carry = 1'b0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_select[index] = (rd_index == 5'(index));
+      selected_low      |= {32{read_select[index]}} & low[index];
+      selected_high     |= {32{read_select[index]}} & high[index];
+      selected_carry    |= read_select[index] & carry_pending[index];
+    end
+  end
 
   // A low read returns the low half at once and keeps the high half and the
   // pending carry, so both halves belong to one instant. The carry is added
