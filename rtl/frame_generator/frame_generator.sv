@@ -196,6 +196,7 @@ module frame_generator
     logic [CHECKPOINTS-1:0]        checkpoint_after_slot;
     logic [CHECKPOINTS-1:0]        checkpoint_valid;
     logic [2:0]                    checkpoint_head;
+    logic                          checkpoint_head_valid;
     logic [2:0]                    checkpoint_tail;
     checkpoint_t                   checkpoint_stored;
     checkpoint_t                   checkpoint_restore;
@@ -216,6 +217,7 @@ module frame_generator
 
     // Word emission
     logic              emit_active;
+    logic              emit_idle;
     logic [13:0]       emit_remaining;
     logic [6:0]        emit_covered;
     logic [63:0]       emit_lanes;
@@ -414,8 +416,22 @@ module frame_generator
 
     assign checkpoint_restore = (checkpoint_write && (checkpoint_write_index == checkpoint_head)) ? checkpoint_capture : checkpoint_stored;
 
-    assign restore_now = replay_commit & checkpoint_valid[checkpoint_head];
+    assign restore_now = replay_commit & checkpoint_head_valid;
     assign restore     = restore_now;
+
+    // The valid flag of the head entry is kept in a register of its own, so
+    // the restore needs no lookup by the head pointer
+    always_ff @(posedge clk) begin
+        if (rst || restore_now) begin
+            checkpoint_head_valid <= 1'b0;
+        end else if (frame_committed) begin
+            checkpoint_head_valid <= checkpoint_valid[checkpoint_head + 3'd1]
+                                   | (start & (checkpoint_tail == checkpoint_head + 3'd1));
+        end else begin
+            checkpoint_head_valid <= checkpoint_valid[checkpoint_head]
+                                   | (start & (checkpoint_tail == checkpoint_head));
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -488,6 +504,7 @@ module frame_generator
             pause_running         <= 1'b0;
             record_class_hot      <= 8'd1;
             emit_active           <= 1'b0;
+            emit_idle             <= 1'b1;
             emit_remaining        <= 14'd0;
             emit_covered          <= 7'd0;
             emit_lanes            <= '0;
@@ -516,6 +533,7 @@ module frame_generator
                 seq                   <= checkpoint_restore.seq;
                 seq_following         <= checkpoint_restore.seq + 12'd1;
                 emit_active           <= 1'b0;
+                emit_idle             <= 1'b1;
                 // Two epochs may be in flight during one drain, so a third
                 // value keeps the oldest words distinct
                 epoch                 <= epoch + 2'd1;
@@ -552,15 +570,18 @@ module frame_generator
                     frame_index           <= frame_index_following;
                     frame_index_following <= frame_index + 32'd2;
                     emit_active           <= (record.length > 14'd64);
+                    emit_idle             <= (record.length <= 14'd64);
                 end else if (emit_word) begin
                     emit_active <= (emit_remaining > 14'd64);
+                    emit_idle   <= (emit_remaining <= 14'd64);
                     prbs_state  <= prbs_advanced;
                 end
 
                 // The rest of a frame loads in every cycle without a frame
                 // under way and is used only after a start, which keeps the
-                // start decision off these enables.
-                if (!emit_active) begin
+                // start decision off these enables. emit_idle is an inverted
+                // copy of emit_active that synthesis keeps, for half the load.
+                if (emit_idle) begin
                     emit_remaining     <= record.length - 14'd64;
                     emit_covered       <= covered_bytes(record.length - 14'd64);
                     emit_lanes         <= covered_lanes(covered_bytes(record.length - 14'd64));
@@ -703,7 +724,7 @@ module frame_generator
     // emit_active gates 128 lanes rather than driving a 512-bit select.
     // A header word always covers lanes 0 to 3.
     assign payload_lanes = {64{emit_active}} & emit_lanes;
-    assign header_lanes  = {64{~emit_active}} & record_lanes;
+    assign header_lanes  = {64{emit_idle}} & record_lanes;
 
     always_comb begin
         header = template_data;

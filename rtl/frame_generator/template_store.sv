@@ -52,6 +52,7 @@ module template_store (
     logic [1:0]        hit_load;
     logic [1:0]        hit_restore;
     logic [1:0]        lookup_found;
+    logic              lookup_second_n;
 
     // =========================================================================
     // Lookup
@@ -74,20 +75,27 @@ module template_store (
         end
     end
 
+    // The select of register B is also held inverted, which synthesis keeps
+    // apart, and each copy drives half of the word.
     always_ff @(posedge clk) begin
         if (rst) begin
-            lookup_found <= 2'b00;
+            lookup_found    <= 2'b00;
+            lookup_second_n <= 1'b1;
         end else if (lookup_take_restore) begin
-            lookup_found <= hit_restore;
+            lookup_found    <= hit_restore;
+            lookup_second_n <= ~hit_restore[1];
         end else if (lookup_take_load) begin
-            lookup_found <= hit_load;
+            lookup_found    <= hit_load;
+            lookup_second_n <= ~hit_load[1];
         end else begin
-            lookup_found <= hit_hold;
+            lookup_found    <= hit_hold;
+            lookup_second_n <= ~hit_hold[1];
         end
     end
 
     assign lookup_hit  = |lookup_found;
-    assign lookup_data = lookup_found[1] ? content[1] : content[0];
+    assign lookup_data = {lookup_second_n ? content[0][511:256] : content[1][511:256],
+                          lookup_found[1] ? content[1][255:0] : content[0][255:0]};
 
     // =========================================================================
     // Load choice

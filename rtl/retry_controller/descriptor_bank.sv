@@ -5,28 +5,30 @@
 module descriptor_bank #(
     parameter int DEPTH = 4
 ) (
-    input  logic        clk,
-    input  logic        rst,
+    input  logic             clk,
+    input  logic             rst,
 
     // Buffered writes
-    input  logic        write_valid,
-    input  logic [7:0]  write_row,
-    input  logic [33:0] write_data,
-    output logic [2:0]  buffered,
+    input  logic             write_valid,
+    input  logic [7:0]       write_row,
+    input  logic [33:0]      write_data,
+    output logic [2:0]       buffered,
 
-    // Read in this cycle, chosen by the caller
-    input  logic        read_valid,
-    input  logic [7:0]  read_row,
+    // Read in this cycle, chosen by the caller among four sources
+    input  logic             read_valid,
+    input  logic [7:0]       read_row,
+    input  logic [3:0][7:0]  read_candidates,
+    input  logic [3:0]       read_choice,
 
     // Port to the bank wrapper
-    output logic        bank_read,
-    output logic        bank_write,
-    output logic [7:0]  bank_address,
-    output logic [33:0] bank_wdata,
-    input  logic [33:0] bank_rdata,
+    output logic             bank_read,
+    output logic             bank_write,
+    output logic [7:0]       bank_address,
+    output logic [33:0]      bank_wdata,
+    input  logic [33:0]      bank_rdata,
 
     // Read data two cycles after the read
-    output logic [33:0] read_data
+    output logic [33:0]      read_data
 );
 
     logic [DEPTH-1:0]        entry_valid;
@@ -43,6 +45,7 @@ module descriptor_bank #(
     logic [DEPTH-1:0]        stage1_match;
     logic [33:0]             stage1_bypass;
     logic                    stage2_hit;
+    logic                    stage2_hit_n;
     logic [33:0]             stage2_bypass;
     logic [33:0]             stage2_ram;
 
@@ -107,9 +110,16 @@ module descriptor_bank #(
     // Only the match is registered with the read. The matching entry is
     // valid, so no write lands on it and no drain runs in the read cycle,
     // and its data is taken one cycle later, off the read row path.
+    //
+    // Every source row is compared with the entries, and the one-hot choice
+    // picks a result, so the late choice does not pass through the compare.
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
-            bypass_match[i] = entry_valid[i] && (entry_row[i] == read_row);
+            bypass_match[i] = 1'b0;
+            for (int k = 0; k < 4; k++) begin
+                bypass_match[i] |= read_choice[k] && (entry_row[i] == read_candidates[k]);
+            end
+            bypass_match[i] &= entry_valid[i];
         end
         stage1_bypass = 34'd0;
         for (int i = 0; i < DEPTH; i++) begin
@@ -126,10 +136,12 @@ module descriptor_bank #(
             stage1_valid <= 1'b0;
             stage1_hit   <= 1'b0;
             stage2_hit   <= 1'b0;
+            stage2_hit_n <= 1'b1;
         end else begin
             stage1_valid <= read_valid;
             stage1_hit   <= read_valid & bypass_hit;
             stage2_hit   <= stage1_hit;
+            stage2_hit_n <= ~stage1_hit;
         end
     end
 
@@ -141,6 +153,9 @@ module descriptor_bank #(
         end
     end
 
-    assign read_data = stage2_hit ? stage2_bypass : stage2_ram;
+    // The hit is also held inverted, which synthesis keeps apart, so each
+    // copy selects half of the word
+    assign read_data = {stage2_hit_n ? stage2_ram[33:17] : stage2_bypass[33:17],
+                        stage2_hit ? stage2_bypass[16:0] : stage2_ram[16:0]};
 
 endmodule

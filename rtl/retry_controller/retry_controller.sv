@@ -297,6 +297,8 @@ module retry_controller (
 
     logic [1:0]        read_valid;
     logic [1:0][7:0]   read_row;
+    logic [1:0][3:0]   read_choice;
+    logic [3:0][7:0]   read_candidates;
     read_kind_t [1:0]  read_kind;
     logic [1:0][1:0]   read_generation;
     logic [1:0][11:0]  read_free_seq;
@@ -323,35 +325,45 @@ module retry_controller (
 
     assign free_request = (free_issue != oldest);
 
+    // Rows of the four read sources in priority order, each compared with
+    // the write buffers in parallel. read_choice names the source taken.
+    assign read_candidates = {free_issue[8:1], context_seq[active_index][8:1],
+                              context_seq[shadow_index][8:1], hint_seq[8:1]};
+
     always_comb begin
         context_grant = 2'b00;
         free_grant    = 2'b00;
         for (int p = 0; p < 2; p++) begin
             read_valid[p]      = 1'b0;
             read_row[p]        = 8'd0;
+            read_choice[p]     = 4'b0000;
             read_kind[p]       = READ_FREE;
             read_generation[p] = 2'd0;
             read_free_seq[p]   = 12'd0;
             if (probe_read && (hint_seq[0] == p[0])) begin
                 read_valid[p]      = 1'b1;
                 read_row[p]        = hint_seq[8:1];
+                read_choice[p]     = 4'b0001;
                 read_kind[p]       = hint_read ? read_kind_t'({1'b0, restart_index}) : READ_PROBE;
                 read_generation[p] = context_generation[restart_index] + 2'd1;
             end else if (context_request[shadow_index] && (context_seq[shadow_index][0] == p[0])) begin
                 read_valid[p]                = 1'b1;
                 read_row[p]                  = context_seq[shadow_index][8:1];
+                read_choice[p]               = 4'b0010;
                 read_kind[p]                 = read_kind_t'({1'b0, shadow_index});
                 read_generation[p]           = context_generation[shadow_index];
                 context_grant[shadow_index]  = 1'b1;
             end else if (context_request[active_index] && (context_seq[active_index][0] == p[0])) begin
                 read_valid[p]                = 1'b1;
                 read_row[p]                  = context_seq[active_index][8:1];
+                read_choice[p]               = 4'b0100;
                 read_kind[p]                 = read_kind_t'({1'b0, active_index});
                 read_generation[p]           = context_generation[active_index];
                 context_grant[active_index]  = 1'b1;
             end else if ((buffered[p] == 3'd0) && free_request && (free_issue[0] == p[0])) begin
                 read_valid[p]    = 1'b1;
                 read_row[p]      = free_issue[8:1];
+                read_choice[p]   = 4'b1000;
                 read_kind[p]     = READ_FREE;
                 read_free_seq[p] = free_issue;
                 free_grant[p]    = 1'b1;
@@ -367,20 +379,22 @@ module retry_controller (
 
     for (genvar p = 0; p < 2; p++) begin : g_descriptor
         descriptor_bank u_buffer (
-            .clk          (clk),
-            .rst          (rst),
-            .write_valid  (write_valid[p]),
-            .write_row    (next[8:1]),
-            .write_data   ({enter_offset, enter_length, enter_class, enter_flags}),
-            .buffered     (buffered[p]),
-            .read_valid   (read_valid[p]),
-            .read_row     (read_row[p]),
-            .bank_read    (bank_read[p]),
-            .bank_write   (bank_write[p]),
-            .bank_address (bank_address[p]),
-            .bank_wdata   (bank_wdata[p]),
-            .bank_rdata   (bank_rdata[p]),
-            .read_data    (read_data[p])
+            .clk             (clk),
+            .rst             (rst),
+            .write_valid     (write_valid[p]),
+            .write_row       (next[8:1]),
+            .write_data      ({enter_offset, enter_length, enter_class, enter_flags}),
+            .buffered        (buffered[p]),
+            .read_valid      (read_valid[p]),
+            .read_row        (read_row[p]),
+            .read_candidates (read_candidates),
+            .read_choice     (read_choice[p]),
+            .bank_read       (bank_read[p]),
+            .bank_write      (bank_write[p]),
+            .bank_address    (bank_address[p]),
+            .bank_wdata      (bank_wdata[p]),
+            .bank_rdata      (bank_rdata[p]),
+            .read_data       (read_data[p])
         );
     end
 

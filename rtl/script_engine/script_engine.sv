@@ -897,13 +897,8 @@ module script_engine #(
             end
         end
 
-        if (STORM_LEVELS == 0 && STORM_PAIRS == 1) begin : g_single
-            assign storm_sum_d[choice]   = g_level[0].terms[0];
-            assign storm_carry_d[choice] = '0;
-        end else begin : g_double
-            assign storm_sum_d[choice]   = g_level[STORM_LEVELS].terms[0];
-            assign storm_carry_d[choice] = g_level[STORM_LEVELS].terms[1];
-        end
+        assign storm_sum_d[choice]   = g_level[STORM_LEVELS].terms[0];
+        assign storm_carry_d[choice] = g_level[STORM_LEVELS].terms[1];
 
         assign storm_total[choice] = storm_sum[choice] + storm_carry[choice];
         assign storm_count[choice] = (storm_total[choice] > STORM_WIDTH'(16'hFFFF)) ? 16'hFFFF : storm_total[choice][15:0];
