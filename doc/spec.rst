@@ -83,7 +83,9 @@ stable from before the toggle until the acknowledge returns.
 The three resets are active low and asynchronous at the pins. Each is
 synchronized into its own domain by ``reset_sync`` (two flip-flops, assertion
 and release both synchronous), and all logic behind it uses synchronous reset,
-because ASAP7 scan flip-flops have no asynchronous reset.
+because ASAP7 scan flip-flops have no asynchronous reset. The core
+synchronizer has a second last stage that drives only the statistics reset,
+which has the same timing as the first.
 
 What a reset of each domain alone does is given below.
 

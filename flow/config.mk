@@ -89,6 +89,45 @@ export REPAIR_TNS_PCT       = 100
 export MAX_UTILIZATION      = 60
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# An RVT tree with the root mux and ICGx1 gates reaches about 480 ps at SS,
+# so gates and tree buffers are SLVT.
+export CLOCK_MIN_LAYER      = M5
+export CLOCK_MAX_LAYER      = M6
+export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
+export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS          = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 60
+export CLOCK_GATE_FANOUT    = 24
+export CLOCK_BALANCE_BUFFER = BUFx8_ASAP7_75t_SL
+export CLOCK_BALANCE_PS     = 15
+export MACRO_CLOCK_EARLY_PS = 40
+export MACRO_GATE_DELAY_PS  = 25
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+# The HB delay cells give more hold per area than buffers, and the platform
+# bars them with its *xp* pattern.
+export HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_MARGIN_PS       = 5
+export HOLD_BUFFER_PCT      = 20
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+export ROUTING_ADJUSTMENT      = 0.25
+export DETAIL_ROUTE_ITERATIONS = 64
+export FILL_CELLS              = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                                   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                                   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export SC_GDS                  = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The fakeram and fakeregfile macros have no layout.
+export GDS_ALLOW_EMPTY         = fake.*
+
+# ------------------------------------------------------------------------------
 # Power grid and drop estimate
 # ------------------------------------------------------------------------------
 export SUPPLY_VOLTAGE       = 0.70

@@ -47,6 +47,13 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN TAP_CELL SCAN_FLOP_CEL
 GPL_VARS       = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS FAST_LIB_FILES
 RESIZE_VARS    = $(GPL_VARS) SCAN_CHAINS LOCKUP_LATCH_CELL
 PLACE_VARS     = $(RESIZE_VARS) SETUP_MARGIN_PS REPAIR_TNS_PCT MAX_UTILIZATION
+CTS_VARS       = $(PLACE_VARS) CLOCK_MIN_LAYER CLOCK_MAX_LAYER CLOCK_GATE_TREE_CELL CTS_ROOT_BUFFER \
+                 CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_GATE_FANOUT \
+                 CLOCK_BALANCE_BUFFER CLOCK_BALANCE_PS MACRO_CLOCK_EARLY_PS MACRO_GATE_DELAY_PS
+HOLD_VARS      = $(CTS_VARS) HOLD_BUFFER_CELLS HOLD_MARGIN_PS HOLD_BUFFER_PCT
+GRT_VARS       = $(HOLD_VARS) ROUTING_ADJUSTMENT
+DRT_VARS       = $(GRT_VARS) DETAIL_ROUTE_ITERATIONS
+FINAL_VARS     = $(DRT_VARS) FILL_CELLS
 IR_VARS        = TYPICAL_LIB_FILES SUPPLY_VOLTAGE IR_DROP_LIMIT_PCT BUMP_PITCH BUMP_PAD MACRO_POWER_MW
 
 # The file list counts, not the whole design description, so that a change
@@ -58,6 +65,14 @@ GPL_INPUTS       = $(BUILD_DIR)/2_floorplan.odb flow/setup.tcl flow/reports.tcl 
 RESIZE_INPUTS    = $(BUILD_DIR)/3_1_gpl.odb flow/setup.tcl flow/resize.tcl flow/scan_stitch.tcl \
                    $(FUNC_SDC) $(BUILD_DIR)/1_synth.v
 PLACE_INPUTS     = $(BUILD_DIR)/3_2_resize.odb flow/setup.tcl flow/reports.tcl flow/detail_place.tcl $(FUNC_SDC)
+CTS_INPUTS       = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl \
+                   flow/clock_gate_split.tcl flow/macro_clocks.tcl $(FUNC_SDC)
+HOLD_INPUTS      = $(BUILD_DIR)/4_1_cts.odb flow/setup.tcl flow/reports.tcl flow/hold.tcl $(FUNC_SDC)
+SHIFT_HOLD_INPUTS = $(BUILD_DIR)/4_2_hold.odb flow/setup.tcl flow/reports.tcl flow/shift_hold.tcl \
+                   $(FUNC_SDC) $(SHIFT_SDC)
+GRT_INPUTS       = $(BUILD_DIR)/4_3_shift_hold.odb flow/setup.tcl flow/reports.tcl flow/global_route.tcl $(FUNC_SDC)
+DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
+FINAL_INPUTS     = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
 IR_INPUTS        = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/ir_estimate.tcl $(FUNC_SDC)
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
@@ -114,6 +129,99 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.sha
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/layout.png $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
 # ------------------------------------------------------------------------------
+# Clock trees and setup repair
+# ------------------------------------------------------------------------------
+$(BUILD_DIR)/4_1_cts.sha: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_VARS))
+
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/4_1_cts.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
+
+# ------------------------------------------------------------------------------
+# Hold repair by cause
+# ------------------------------------------------------------------------------
+$(BUILD_DIR)/4_2_hold.sha: $(BUILD_DIR)/4_1_cts.odb FORCE
+	$(call stamp,$(HOLD_INPUTS),$(HOLD_VARS))
+
+$(BUILD_DIR)/4_2_hold.odb: $(BUILD_DIR)/4_2_hold.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_2_hold.log flow/hold.tcl
+
+$(BUILD_DIR)/4_3_shift_hold.sha: $(BUILD_DIR)/4_2_hold.odb FORCE
+	$(call stamp,$(SHIFT_HOLD_INPUTS),$(HOLD_VARS))
+
+$(BUILD_DIR)/4_3_shift_hold.odb: $(BUILD_DIR)/4_3_shift_hold.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_3_shift_hold.log flow/shift_hold.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+$(BUILD_DIR)/5_1_grt.sha: $(BUILD_DIR)/4_3_shift_hold.odb FORCE
+	$(call stamp,$(GRT_INPUTS),$(GRT_VARS))
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt.log flow/global_route.tcl
+
+$(BUILD_DIR)/5_2_route.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$(DRT_INPUTS),$(DRT_VARS))
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_route.log flow/detail_route.tcl
+
+# ------------------------------------------------------------------------------
+# Final database, netlist, views and GDS
+# ------------------------------------------------------------------------------
+$(BUILD_DIR)/6_final.sha: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_VARS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/6_final.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
+
+# KLayout streams the DEF with the cells' GDS, through a technology file
+# that names the LEFs by absolute path.
+KLAYOUT_TECH = $(BUILD_DIR)/klayout.lyt
+$(KLAYOUT_TECH): $(BUILD_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(KLAYOUT_TECH)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(SC_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_gds.log ; exit 1 ; }
+	grep -E "WARNING|ERROR" $(BUILD_DIR)/logs/6_gds.log | sort | uniq -c | head -20 || true
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+VIEW_CORNERS    = slow typical fast
+VIEW_LIBS_slow    = $(SLOW_LIB_FILES)
+VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
+VIEW_LIBS_fast    = $(FAST_LIB_FILES)
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib) \
+        $(BUILD_DIR)/views/$(DESIGN_NAME).v $(BUILD_DIR)/views/$(DESIGN_NAME).gds
+
+$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.odb flow/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
+	  -log $(BUILD_DIR)/logs/views_$*.log flow/views.tcl
+
+$(BUILD_DIR)/views/$(DESIGN_NAME).v: $(BUILD_DIR)/final.odb
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/final.v $@
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(@D)/
+
+$(BUILD_DIR)/views/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Bump feed points for sign-off
+# ------------------------------------------------------------------------------
+SOURCES_ODB ?= $(BUILD_DIR)/2_floorplan.odb
+power-sources: $(SOURCES_ODB)
+	CHECK_ODB=$< SOURCES_FILE=signoff/power_sources.toml $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/power_sources.log \
+	  flow/power_sources.tcl
+
+# ------------------------------------------------------------------------------
 # Static drop estimate
 # ------------------------------------------------------------------------------
 $(BUILD_DIR)/4_ir.sha: $(BUILD_DIR)/3_place.odb FORCE
@@ -125,13 +233,25 @@ $(BUILD_DIR)/4_ir.rpt: $(BUILD_DIR)/4_ir.sha
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: synth floorplan place ci-flow check-floorplan ir-estimate early clean
+.PHONY: synth floorplan place cts route final views power-sources ci-flow check-floorplan ir-estimate early clean
 
 synth: $(BUILD_DIR)/1_synth.v
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 place: $(BUILD_DIR)/3_place.odb
+
+cts: $(BUILD_DIR)/4_3_shift_hold.odb
+
+route: $(BUILD_DIR)/5_2_route.odb
+
+final: $(BUILD_DIR)/final.gds
+
+views: $(VIEWS)
+
+# One stage alone on the database already in BUILD_DIR, for debugging
+run-%:
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/$*.log flow/$*.tcl
 
 ir-estimate: $(BUILD_DIR)/4_ir.rpt
 	cat $<

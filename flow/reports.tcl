@@ -2,28 +2,26 @@
 # reports.tcl     Timing summaries by clock and by unit
 # ==============================================================================
 
-# Worst slack and total negative slack of each clock at one corner
-proc report_clock_slack {corner} {
-  puts [format "%-10s %-6s %10s %12s %10s" clock corner "WNS (ps)" "TNS (ps)" failing]
+# Worst slack and total negative slack of each clock at one corner, for
+# setup (max) or hold (min). Only failing endpoints are listed, which keeps
+# the report short on a propagated tree.
+proc report_clock_slack {corner {check max}} {
+  puts [format "%-10s %-6s %-5s %10s %12s %10s" clock corner check "WNS (ps)" "TNS (ps)" failing]
   foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
-    set paths [find_timing_paths -path_group $clock -sort_by_slack -scenes $corner \
-      -group_path_count 100000 -endpoint_path_count 1]
-    set worst 1e30
-    set total 0.0
-    set failing 0
-    foreach path $paths {
-      set slack [sta::time_sta_ui [$path slack]]
-      if {$slack < $worst} { set worst $slack }
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr failing
-      }
-    }
-    if {[llength $paths] == 0} {
-      puts [format "%-10s %-6s %10s %12s %10s" $clock $corner "no path" "" ""]
+    set worst [find_timing_paths -path_group $clock -sort_by_slack -scenes $corner \
+      -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $worst] == 0} {
+      puts [format "%-10s %-6s %-5s %10s %12s %10s" $clock $corner $check "no path" "" ""]
       continue
     }
-    puts [format "%-10s %-6s %10.1f %12.1f %10d" $clock $corner $worst $total $failing]
+    set failing [find_timing_paths -path_group $clock -sort_by_slack -scenes $corner \
+      -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+      set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+    }
+    puts [format "%-10s %-6s %-5s %10.1f %12.1f %10d" $clock $corner $check \
+      [sta::time_sta_ui [[lindex $worst 0] slack]] $total [llength $failing]]
   }
 }
 

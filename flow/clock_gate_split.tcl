@@ -1,0 +1,95 @@
+# ==============================================================================
+# clock_gate_split.tcl     Clock gates cloned down to leaf clusters
+# ==============================================================================
+# Yosys gives one gate to each enable, and some drive over 2,000 flops. The
+# tree builder then hangs a whole subtree below each gate and balances it
+# against the free registers only coarsely (260 ps of skew at SS). Each gate
+# is therefore cloned, one copy for every cluster of at most
+# CLOCK_GATE_FANOUT sinks, and placed at its cluster's centre, so that gates
+# sit at the leaves of one tree.
+
+proc sink_location {iterm} {
+  return [[$iterm getInst] getLocation]
+}
+
+# Recursive bisection along the wider side of the sinks' bounding box
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [sink_location $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [sink_location $sink] $axis] $sink]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [sink_location $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set block [ord::get_db_block]
+set limit $::env(CLOCK_GATE_FANOUT)
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set clones 0
+foreach gate $gates {
+  set gate_name [$gate getName]
+  set master    [$gate getMaster]
+  set gclk_net  [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk_net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $limit} {
+    continue
+  }
+
+  set clusters [split_sinks $sinks $limit]
+  $gate setLocation {*}[centre_of [lindex $clusters 0]]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $master "${gate_name}_leaf$index"]
+    set net   [odb::dbNet_create $block "[$gclk_net getName]_leaf$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach sink $cluster {
+      $sink disconnect
+      $sink connect $net
+    }
+    $clone setLocation {*}[centre_of $cluster]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "clock gates: [llength $gates], clones added: $clones, at most $limit sinks each"

@@ -1,0 +1,106 @@
+# ==============================================================================
+# cts.tcl     Clock trees, port budgets and setup repair
+# ==============================================================================
+source flow/setup.tcl
+source flow/reports.tcl
+load_stage $::env(STAGE_DIR)/3_place.odb
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# An ICGx1 in RVT costs about 55 ps of insertion at SS, so every gate is
+# moved to the stronger SLVT cell before the tree is built.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_TREE_CELL)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "clock gates moved to $::env(CLOCK_GATE_TREE_CELL): $swapped"
+
+source flow/clock_gate_split.tcl
+detailed_placement
+
+# The enables and scan_en now reach every clone. scan_en is under case
+# analysis, which the repair skips, so it is lifted for the repair only.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+# Trees are built from the three root muxes and the scan_clk port only. A
+# gate drives its cluster directly, so no subtree hangs below it.
+source flow/macro_clocks.tcl
+set detached [detach_macro_clocks]
+
+set root_nets {}
+foreach mux {u_core_clock_mux u_ts_clock_mux u_ring_clock_mux} {
+  lappend root_nets [get_full_name [get_nets -of_objects [get_pins $mux.u_cell/Y]]]
+}
+lappend root_nets scan_clk
+
+repair_clock_inverters
+clock_tree_synthesis -clk_nets $root_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+hang_macro_clocks $detached $::env(MACRO_CLOCK_EARLY_PS)
+
+# ------------------------------------------------------------------------------
+# ts and ring trees balanced to the core tree
+# ------------------------------------------------------------------------------
+# core_clk and ts_clk are timed together, and in shift mode all three trees
+# hang from scan_clk. Buffers are added at the ts and ring roots until their
+# mean arrival at SS is within one buffer of the core tree's.
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival core_clk slow]
+foreach {clock mux} {ts_clk u_ts_clock_mux ring_clk u_ring_clock_mux} {
+  set root_net [get_nets -of_objects [get_pins $mux.u_cell/Y]]
+  set added 0
+  while {[mean_clock_arrival $clock slow] < $core_arrival - $::env(CLOCK_BALANCE_PS) && $added < 30} {
+    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net $root_net \
+      -buffer_name "clock_balance_${clock}_$added"
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d balance buffers, mean arrival %.1f ps against core_clk %.1f ps" \
+    $clock $added [mean_clock_arrival $clock slow] $core_arrival]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Port budgets against the built tree
+# ------------------------------------------------------------------------------
+# The SDC is read again with the tree in place, so that port delays count
+# from the registers' mean clock arrival at each corner.
+read_sdc $::env(FUNC_SDC)
+write_db $::env(STAGE_DIR)/4_1_cts.odb
+
+estimate_parasitics -placement
+set timing_report $::env(STAGE_DIR)/4_cts_timing.txt
+tee -file $timing_report {report_worst_slack -max -digits 1}
+tee -file $timing_report -append {report_tns -digits 1}
+tee -file $timing_report -append {report_clock_skew -setup -digits 1}
+tee -file $timing_report -append {report_clock_skew -hold -digits 1}
+foreach corner {slow fast} {
+  foreach clock {core_clk ts_clk ring_clk} {
+    set line [format "mean arrival %-8s %-5s %6.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+    tee -file $timing_report -append [list puts $line]
+  }
+}

@@ -1,0 +1,49 @@
+# ==============================================================================
+# global_route.tcl     Global routing and setup repair on its parasitics
+# ==============================================================================
+source flow/setup.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+load_stage $::env(STAGE_DIR)/4_3_shift_hold.odb
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(STAGE_DIR)/5_1_congestion.rpt
+
+estimate_parasitics -global_routing
+set timing_report $::env(STAGE_DIR)/5_1_grt_timing.txt
+tee -file $timing_report {report_clock_slack slow}
+tee -file $timing_report -append {report_clock_slack fast min}
+
+# ------------------------------------------------------------------------------
+# Setup repair on routed parasitics
+# ------------------------------------------------------------------------------
+# Hold buffers of the earlier passes are kept, since their removal would
+# undo the repair by cause.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+  -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_repair.rpt
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+tee -file $timing_report -append {report_clock_slack slow}
+tee -file $timing_report -append {report_clock_slack slow min}
+tee -file $timing_report -append {report_clock_slack fast min}
+tee -file $timing_report -append {report_worst_paths core_clk slow 10}
+tee -file $timing_report -append {report_failing_units core_clk slow}
+tee -file $timing_report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $timing_report -append {report_design_area}
+
+write_db $::env(STAGE_DIR)/5_1_grt.odb
