@@ -132,9 +132,14 @@ module cowra_llr_tb;
     return {sec[47:0], 32'(total % 1_000_000_000)};
   endfunction
 
+  // A held value stands for a ToD source that stops just before a second
+  // boundary, so that every phase of a time-stamp lands on it.
+  bit          tod_held       = 0;
+  logic [79:0] tod_held_value = '0;
+
   always @(posedge ts_clk) begin
     ts_edges++;
-    tod_time <= tod_at(4 * ts_edges);
+    tod_time <= tod_held ? tod_held_value : tod_at(4 * ts_edges);
   end
 
   // ===========================================================================
@@ -681,9 +686,54 @@ module cowra_llr_tb;
     u_partner.background = 0;
     wait_engine_idle(50);
     settle("nak_stress long replay");
+    check_ack_ahead();
+    check_buffered_naks();
     check_stats("nak_stress");
     check_window("nak_stress");
     if (naks < 8) fail("fewer than 8 NAKs");
+  endtask
+
+  // Bursts of six ACKs with even sequence numbers keep the even descriptor
+  // bank reading in consecutive cycles while 64-byte frames enter the window,
+  // so their descriptor writes wait in the write buffer. Each burst ends in
+  // a NAK of one of those frames, whose replay must read its descriptor
+  // through the buffer (spec 8.1).
+  task automatic check_buffered_naks();
+    new_script();
+    add_send(1200, 64, 0, 4);
+    u_partner.acks_on = 0;
+    start_engine();
+    while (u_score.first_sop_cycle[100] < 0) @(negedge core_clk);
+    for (int trial = 0; trial < 20; trial++) begin
+      int latest = u_score.seen_next;
+      int acked  = seq_add(latest, -20) & ~1;
+      int naked  = seq_add(latest, 2 + 2 * (trial % 5)) & ~1;
+      for (int k = 0; k < 6; k++) u_partner.send_control(acked, 1'b0);
+      u_partner.send_control(naked, 1'b1);
+      wait_cycles(60);
+    end
+    wait_engine_idle(50);
+    settle("nak_stress buffered descriptors");
+  endtask
+
+  // ACKs of a frame that is still on its way east, sent from 0 to 11 cycles
+  // after the first word of the frame before it, so that some arrive as the
+  // frame enters the window (spec 5.1, 5.2). Every ACK is applied or
+  // ignored as a whole, and the frees that follow leave the ring and the
+  // window in order.
+  task automatic check_ack_ahead();
+    new_script();
+    add_send(100, 256, 0, 3);
+    u_partner.acks_on = 0;
+    start_engine();
+    for (int k = 0; k < 12; k++) begin
+      int index = 40 + 4 * k;
+      while (u_score.first_sop_cycle[index - 1] < 0) @(negedge core_clk);
+      while (int'(cycle) < u_score.first_sop_cycle[index - 1] + k) @(negedge core_clk);
+      u_partner.send_control(seq_add(u_score.seq_base, index + 1), 1'b0);
+    end
+    wait_engine_idle(50);
+    settle("nak_stress ACKs ahead");
   endtask
 
   // ===========================================================================
@@ -730,8 +780,79 @@ module cowra_llr_tb;
     ring_full_phase(0, 12, 0, "ring full, timeout");
     ring_full_phase(ring_pointer(), 5, 1, "ring full, NAK");
     ring_full_phase(ring_pointer(), 15, 1, "ring full, 15 short");
+    set_register(REG_ACK_TIMEOUT, 0);
+    for (int leads = 1; leads <= 8; leads++)
+      for (int odd = 0; odd < 2; odd++)
+        ring_limit_cut(leads, odd, 0, $sformatf("cut at the ring limit after %0d frames", leads));
     check_stats("ring_full");
     check_window("ring_full");
+  endtask
+
+  // A frame that ends in the last unit before the oldest held frame is cut
+  // by a NAK. After the replay it fits exactly as before, so it must follow
+  // the last replayed word at once (spec 4.4, 5.5, 6.2). The leads move the
+  // cut frame through the generator pipeline, and odd sets the parity of
+  // the oldest frame's unit, which starts on a unit boundary.
+  task automatic ring_limit_cut(int leads, int odd, bit whole_ring_ack, string what);
+    int start = ring_pointer();
+    int pad = (16 - start % 16) % 16;
+    int cut_index = leads + 3;
+    int cuts = u_score.cut_seen;
+    int first_seq;
+    int cut_seq;
+    int idle = 0;
+    int limit = 3000;
+    if (((start + 64 * leads + pad) / 16) % 2 != odd) pad += 16;
+    new_script();
+    add_send(1, 64 + pad, 0, 0);
+    if (leads > 1) add_send(leads - 1, 64, 0, 0);
+    add_send(3, 9216, 1, 0);
+    add_send(1, 5120, 0, 0);
+    add_send(1, 64, 1, 0);
+    u_partner.acks_on = 0;
+    start_engine();
+    first_seq = u_score.seq_base;
+    cut_seq = seq_add(first_seq, cut_index);
+    while (u_partner.expected != seq_add(first_seq, leads)) @(negedge core_clk);
+    wait_cycles(16);
+    u_partner.send_control(seq_add(first_seq, leads), 1'b0);
+    while (u_score.first_sop_cycle[cut_index] < 0) @(negedge core_clk);
+    wait_cycles(20);
+    u_partner.expected = seq_add(first_seq, leads);
+    u_partner.send_control(seq_add(first_seq, leads), 1'b1);
+
+    // Cut, replay of the three jumbo frames, then the cut frame again
+    while (u_score.cut_seen == cuts && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    if (limit == 0) fail($sformatf("bench: %s: the NAK cut no frame", what));
+    while (limit > 0) begin
+      @(posedge core_clk);
+      limit--;
+      if (tx_valid !== 1'b1) idle++;
+      else if (tx_sop && field16(tx_data, 12) == ETHERTYPE_LLR && lane(tx_data, 14) == 8'h01
+               && (field16(tx_data, 16) & 12'hFFF) == cut_seq) break;
+    end
+    if (limit == 0)
+      fail($sformatf("%s: cut frame %0d not sent again within 3,000 cycles (spec 5.5, 6.2)", what, cut_index));
+    else if (idle != 0)
+      fail($sformatf("%s: %0d idle east cycles before the cut frame was sent again (spec 5.5, 6.2)", what, idle));
+    wait_cycles(200);
+
+    // One ACK of all 32,768 held bytes is left to the run of known misses.
+    if (!whole_ring_ack) begin
+      u_partner.send_control(seq_add(first_seq, leads + 1), 1'b0);
+      wait_cycles(40);
+    end
+    u_partner.send_control(u_partner.expected, 1'b0);
+    wait_cycles(300);
+    if (u_score.first_sop_cycle[cut_index + 1] < 0)
+      fail($sformatf("%s: no frame started after an ACK emptied the ring (spec 6.2)", what));
+    else begin
+      settle(what);
+      wait_engine_idle(50);
+    end
   endtask
 
   // Ring write pointer after every frame planned so far in this run.
@@ -831,6 +952,8 @@ module cowra_llr_tb;
     wait_cycles(20);
     u_partner.queue_frame({48'h02AABBCCDD01, 48'h02AABBCCDD02, ETHERTYPE_LLR, 8'h01, 8'h00, 16'(seq)}, 9217, 0, -1);
     wait_cycles(200);
+    queue_long_frame(257, seq);
+    wait_cycles(300);
     u_partner.queue_data(64, 0, seq);
     seq++;
     wait_cycles(20);
@@ -860,6 +983,25 @@ module cowra_llr_tb;
     wait_cycles(60);
     check_stats("ack_turnaround");
     check_window("ack_turnaround");
+  endtask
+
+  // A DATA frame of the expected sequence number with a good FCS and more
+  // words than any counter of 8 bits holds, which is bad by its length alone
+  // (spec 3.1)
+  task automatic queue_long_frame(int words, int seq);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    u_partner.wait_west_empty();
+    for (int i = 0; i < words; i++) begin
+      word_t w = {16{$urandom}};
+      if (i == 0) w = data_header(w, 2, seq);
+      if (i == words - 1) begin
+        crc = ~crc_lanes(crc, w, 0, 60);
+        for (int k = 0; k < 4; k++) w[8 * (60 + k) +: 8] = crc[8 * k +: 8];
+      end else begin
+        crc = crc_lanes(crc, w, 0, 64);
+      end
+      u_partner.queue_raw(w, i == 0, i == words - 1, 0, 1'b0);
+    end
   endtask
 
   // ===========================================================================
@@ -901,6 +1043,21 @@ module cowra_llr_tb;
     wait_cycles(400);
     wait_engine_idle(50);
     settle("credits");
+
+    // Every class past 16,384 consumed units under a credit of three jumbo
+    // frames, so that the upper bits of each class's totals are used
+    set_register(REG_CREDIT_EN, 32'hFF);
+    u_partner.credits_on = 1;
+    for (int c = 0; c < 8; c++) u_partner.credit_base[c] += 16'(3 * 144);
+    u_partner.acks_on = 1;
+    u_partner.ack_period = 10;
+    new_script();
+    for (int c = 0; c < 8; c++) add_send(114, 9216, 2, c);
+    start_engine();
+    wait_engine_idle(1000);
+    settle("credits long run");
+    check_window("credits long run");
+
     read_stat_now(STAT_CREDIT_STALL, stall);
     if (stall == 0) fail("credit_stall_cycles stayed 0 through a credit stall (spec 9)");
     u_score.count_max[STAT_CREDIT_STALL] = stall;
@@ -954,6 +1111,42 @@ module cowra_llr_tb;
     end
   endtask
 
+  // With the ToD held at 999,999,998 ns, stamps taken at phases 2 and 3
+  // carry into the seconds (spec 11). Frames start 5 cycles apart, so the
+  // eight stamps step through every phase.
+  task automatic check_stamp_wrap();
+    longint held = (tod_origin_sec + 5) * 1_000_000_000 + 999_999_998;
+    longint base = -1;
+    int     base_sop;
+    tod_held_value = {48'(tod_origin_sec + 5), 32'd999_999_998};
+    tod_held = 1;
+    new_script();
+    for (int s = 0; s < 8; s++) add_arm(s, ACTION_STAMP, 3 + s);
+    add_send(14, 300, 3, 0);
+    start_engine();
+    wait_engine_idle(50);
+    settle("faults stamps at a second boundary");
+    tod_held = 0;
+    for (int s = 0; s < 8; s++) begin
+      logic [31:0] ns;
+      logic [31:0] sec;
+      logic [31:0] sec_high;
+      longint      step;
+      int          sop = u_score.first_sop_cycle[3 + s];
+      read_now(REG_SLOT + 16'(8 * s + 2), ns);
+      read_now(REG_SLOT + 16'(8 * s + 3), sec);
+      read_now(REG_SLOT + 16'(8 * s + 4), sec_high);
+      step = longint'({sec_high[15:0], sec}) * 1_000_000_000 + ns - held;
+      if (s == 0) begin
+        base = step;
+        base_sop = sop;
+      end
+      if (ns >= 1_000_000_000 || step < 0 || step > 3 || step != (base + sop - base_sop) % 4)
+        fail($sformatf("slot %0d stamp %0d s %0d ns with the ToD held at %0d s 999,999,998 ns (spec 11)", s,
+                       {sec_high[15:0], sec}, ns, tod_origin_sec + 5));
+    end
+  endtask
+
   // CORRUPT on frames of 64 to 127 bytes, so that the last FCS byte falls
   // in every lane once. Each WAIT lets the generator finish (spec 7.1)
   // before the slots are armed again for the next eight frames.
@@ -998,6 +1191,29 @@ module cowra_llr_tb;
     u_partner.send_control(u_partner.expected, 1'b1);
     wait_cycles(300);
     settle("faults slot sums");
+    check_storm_sums();
+  endtask
+
+  // Storm sums on two frames that start in consecutive cycles. Each slot
+  // takes one of the two at random, with counts over the whole 8-bit range
+  // and one round of all ones, so every slot adds into both frames' sums.
+  task automatic check_storm_sums();
+    new_script();
+    for (int round = 0; round < 8; round++) begin
+      int first = 16 * round;
+      for (int s = 0; s < 8; s++) begin
+        int frames = round == 0 ? 255 : 1 + $urandom_range(254);
+        add_arm(s, ACTION_PAUSE_STORM, first + 5 + $urandom_range(1), frames);
+      end
+      add_send(16, 64, 3, 0);
+      script.push_back(op_wait(2));
+    end
+    u_partner.acks_on = 0;
+    start_engine();
+    wait_engine_idle(200);
+    u_partner.send_control(u_partner.expected, 1'b1);
+    wait_cycles(300);
+    settle("faults storm sums");
   endtask
 
   task automatic run_faults();
@@ -1035,6 +1251,7 @@ module cowra_llr_tb;
     check_stamp(3, 32, "faults", offset);
     check_stamp(5, 42, "faults", offset);
     check_stamp_phases();
+    check_stamp_wrap();
     check_corrupt_lanes();
     check_slot_sums();
     check_stats("faults");
@@ -1133,6 +1350,13 @@ module cowra_llr_tb;
         fail("response passed on changed (spec 10.1)");
       u_ring.expect_read(REG_ACK_TIMEOUT, 0, 32'hFFFFF, "ACK_TIMEOUT after a request for another node");
     end
+    check_ring_burst();
+
+    // Slot 6 armed through its registers for a STAMP on frame 5 of the next
+    // script, read back fired and disarmed, then cleared
+    u_ring.write(REG_SLOT + 16'(8 * 6), 32'd5);
+    u_ring.write(REG_SLOT + 16'(8 * 6 + 1), 32'h0003_0007);
+    u_ring.expect_read(REG_SLOT + 16'(8 * 6 + 1), 32'h0003_0007, '1, "SLOT_CONTROL 6 armed");
 
     // Two templates alternating on 64-byte frames at line rate
     new_script();
@@ -1159,6 +1383,9 @@ module cowra_llr_tb;
     u_ring.expect_read(REG_TEMPLATE + 16'(2 * 8 * 4), u_score.template_word[4][31:0], '1, "template after a refused write");
     u_ring.expect_read(REG_SCRIPT + 16'(2 * 1), script[1][31:0], '1, "script after a refused write");
     settle("templates");
+    u_ring.expect_read(REG_SLOT + 16'(8 * 6 + 1), 32'h0003_000E, '1, "SLOT_CONTROL 6 after its frame");
+    u_ring.write(REG_SLOT + 16'(8 * 6 + 1), 32'h0);
+    u_ring.expect_read(REG_SLOT + 16'(8 * 6 + 1), 32'h0, '1, "SLOT_CONTROL 6 cleared");
 
     // START then a memory write at once
     new_script();
@@ -1191,6 +1418,8 @@ module cowra_llr_tb;
     if (u_score.first_sop_cycle[299] >= 0) fail("bench: template reads ended after the loader traffic");
     wait_engine_idle(50);
     settle("templates loader");
+    check_background_loads();
+    check_stop(0, "templates stop");
 
     // Script flow: LOOP, JUMP, WAIT and an unknown opcode
     new_script();
@@ -1201,6 +1430,7 @@ module cowra_llr_tb;
     script.push_back(op_loop(2, 2));
     u_score.add_send(3, 64, 5, 0, 0, 0);
     u_score.add_send(3, 64, 5, 0, 0, 0);
+    script.push_back(op_loop(2, 0));
     script.push_back({4'hF, 60'h0});
     load_script();
     u_ring.write(REG_CONTROL, 32'h1);
@@ -1209,11 +1439,190 @@ module cowra_llr_tb;
     read_now(REG_STATUS, value);
     if (value[0] || !value[1]) fail($sformatf("STATUS %h after an unknown opcode (spec 7.1: fault set)", value));
     settle("templates script");
+
+    // Ring reads of the script memory while the engine fetches a JUMP to
+    // itself in every third cycle, then STOP (interface section 3)
+    new_script();
+    script.push_back(op_jump(0));
+    load_script();
+    u_ring.write(REG_CONTROL, 32'h1);
+    for (int k = 0; k < 8; k++)
+      u_ring.expect_read(REG_SCRIPT + 16'(k % 2), script[0][32 * (k % 2) +: 32], '1, "script read during fetches");
+    u_ring.write(REG_CONTROL, 32'h2);
+    u_ring.expect_read(REG_STATUS, 0, 32'h3, "STATUS after STOP of a JUMP loop");
+    ring_sync();
+
+    // ARMs in a tight loop while the ring writes the index of another slot,
+    // so that some ARM and some write meet in one cycle and both must stand
+    new_script();
+    add_arm(5, ACTION_STAMP, 1_000_000);
+    script.push_back(op_loop(0, 600));
+    start_engine();
+    for (int k = 0; k < 12; k++) u_ring.write(REG_SLOT + 16'(8 * 7), 32'h5A00 + k);
+    u_ring.expect_read(REG_SLOT + 16'(8 * 7), 32'h5A00 + 11, '1, "SLOT_INDEX 7 written during ARMs");
+    wait_engine_idle(50);
+    u_ring.expect_read(REG_SLOT + 16'(8 * 5), 1_000_000, '1, "SLOT_INDEX 5 after ARMs");
+    u_ring.expect_read(REG_SLOT + 16'(8 * 5 + 1), 32'h7, 32'hFFFF_FFF7, "SLOT_CONTROL 5 after ARMs");
+    u_ring.write(REG_SLOT + 16'(8 * 5 + 1), 32'h0);
+    u_ring.write(REG_SLOT + 16'(8 * 7), 32'h0);
+    ring_sync();
     check_stats("templates");
     check_window("templates");
   endtask
 
+  // A local read followed by twelve packets for other nodes back to back.
+  // The response goes in at a packet boundary while the passing packets wait
+  // in the node's buffer, and every packet leaves whole and in order
+  // (spec 10.1, 10.2).
+  task automatic check_ring_burst();
+    logic [7:0]  local_tag;
+    logic [7:0]  tags[12];
+    int          kind;
+    int          hop;
+    int          arrival;
+    int          last_arrival = 0;
+    logic [15:0] address;
+    logic [31:0] data;
+    ring_sync();
+    local_tag = u_ring.new_tag();
+    u_ring.send_packet(0, RING_READ, local_tag, REG_ID, 0);
+    for (int k = 0; k < 12; k++) begin
+      tags[k] = u_ring.new_tag();
+      if (k % 3 == 2) u_ring.send_packet(k % 16, RING_READ_RESPONSE + k % 3, tags[k], 16'(16'h0300 + k), 32'h1000 * k);
+      else u_ring.send_packet(1 + k % 15, RING_READ + k % 2, tags[k], 16'(16'h0300 + k), 32'h1000 * k);
+    end
+    u_ring.wait_packet(local_tag, 200, kind, hop, address, data, arrival);
+    if (kind != RING_READ_RESPONSE || hop != 0 || address != REG_ID || data != ID_VALUE)
+      fail($sformatf("read among passing packets answered type %0d hop %0d address %h data %h (spec 10.2)", kind, hop,
+                     address, data));
+    for (int k = 0; k < 12; k++) begin
+      int sent_kind = k % 3 == 2 ? RING_READ_RESPONSE + k % 3 : RING_READ + k % 2;
+      int sent_hop  = k % 3 == 2 ? k % 16 : 1 + k % 15;
+      u_ring.wait_packet(tags[k], 200, kind, hop, address, data, arrival);
+      if (kind != sent_kind || hop != (k % 3 == 2 ? sent_hop : sent_hop - 1) || address != 16'(16'h0300 + k)
+          || data != 32'h1000 * k || arrival < last_arrival)
+        fail($sformatf("packet %0d passed as type %0d hop %0d address %h data %h at ring cycle %0d (spec 10.1)", k,
+                       kind, hop, address, data, arrival));
+      last_arrival = arrival;
+    end
+  endtask
+
   logic [15:0] unmapped[9] = '{16'h0009, 16'h000F, 16'h0020, 16'h0132, 16'h0280, 16'h0FFF, 16'h1100, 16'h2100, 16'h8000};
+
+  // A new template is loaded in the background while the frames of the
+  // previous SEND go on, so only the first frame of each SEND may wait for
+  // its template (spec 4.3). Every change of template needs a load, and the
+  // loads alternate between the two registers.
+  task automatic check_background_loads();
+    int order[5] = '{7, 8, 9, 7, 8};
+    for (int t = 7; t < 10; t++) random_template(t);
+    new_script();
+    foreach (order[k]) add_send(16, 128, order[k], 0);
+    u_partner.acks_on = 1;
+    u_partner.ack_period = 20;
+    start_engine();
+    wait_engine_idle(50);
+    settle("templates background loads");
+    foreach (order[k])
+      for (int i = 16 * k + 1; i < 16 * k + 16; i++)
+        if (u_score.first_sop_cycle[i] != u_score.first_sop_cycle[i - 1] + 2)
+          fail($sformatf("frame %0d of template %0d started %0d cycles after the one before it, not 2 (spec 4.3)", i,
+                         order[k], u_score.first_sop_cycle[i] - u_score.first_sop_cycle[i - 1]));
+  endtask
+
+  // After a STOP the frame under way completes and nothing more starts, and
+  // a script started afterwards runs from its first instruction (spec 7.1,
+  // interface section 3). With queued set, the next SEND is already taken
+  // by the generator when the STOP arrives.
+  task automatic check_stop(bit queued, string what);
+    logic [31:0] status;
+    int          started;
+    new_script();
+    add_send(400, 200, 5, 0);
+    if (queued) add_send(400, 200, 4, 1);
+    u_partner.acks_on = 1;
+    start_engine();
+    while (u_score.first_sop_cycle[20] < 0) @(negedge core_clk);
+    u_ring.write(REG_CONTROL, 32'h2);
+    ring_sync();
+    wait_cycles(40);
+    started = frames_started();
+    wait_cycles(600);
+    if (frames_started() != started)
+      fail($sformatf("%s: %0d new frames after STOP (interface section 3)", what, frames_started() - started));
+    if (started >= 400) fail("bench: STOP came after the first SEND had ended");
+    read_now(REG_STATUS, status);
+    if (status[0]) fail($sformatf("%s: STATUS %h after STOP (spec 7.1: engine stopped)", what, status));
+    settle(what);
+
+    new_script();
+    add_send(6, 64, 5, 2);
+    add_send(6, 100, 4, 3);
+    start_engine();
+    wait_engine_idle(50);
+    settle({what, ", next script"});
+    if (frames_started() != 12)
+      fail($sformatf("%s: %0d of 12 frames sent by the script started after STOP (spec 7.1)", what,
+                     frames_started()));
+  endtask
+
+  // STOP while the fourth 8,000-byte frame is under way, then a NAK that
+  // cuts it (spec 5.5, interface section 3). The ring holds four such
+  // frames, so no fifth frame can start before the NAK frees the first two,
+  // and the STOP is in force by then. The cut frame is sent again after the
+  // replay, and the rest of the SEND stays abandoned.
+  task automatic check_stop_cut(string what);
+    int first_seq;
+    int cuts = u_score.cut_seen;
+    new_script();
+    add_send(20, 8000, 5, 0);
+    u_partner.acks_on = 0;
+    start_engine();
+    while (u_score.first_sop_cycle[3] < 0) @(negedge core_clk);
+    first_seq = u_score.seq_base;
+
+    // The STOP lands about 90 cycles after it is posted, and the NAK
+    // commits about 100 cycles into the 125-word frame.
+    wait_cycles(5);
+    u_ring.write(REG_CONTROL, 32'h2);
+    wait_cycles(95);
+    u_partner.expected = seq_add(first_seq, 2);
+    u_partner.send_control(seq_add(first_seq, 2), 1'b1);
+    ring_sync();
+    wait_cycles(600);
+    settle(what);
+    wait_cycles(300);
+    if (u_score.cut_seen == cuts) fail("bench: the NAK after STOP cut no frame");
+    if (frames_started() != 4)
+      fail($sformatf("%s: %0d frames started after STOP and a replay, not the 4 begun before it (interface section 3)",
+                     what, frames_started()));
+  endtask
+
+  function automatic int frames_started();
+    int n = 0;
+    for (int i = 0; i < u_score.planned; i++) if (u_score.first_sop_cycle[i] >= 0) n++;
+    return n;
+  endfunction
+
+  // ===========================================================================
+  // Run: known misses of the RTL
+  // ===========================================================================
+  task automatic run_misses();
+    for (int t = 0; t < 2; t++) random_template(t);
+    set_register(REG_ACK_TIMEOUT, 0);
+    ring_limit_cut(1, 0, 1, "ACK of the whole ring");
+
+    // A core reset clears whatever the first miss left behind.
+    core_reset_pulse(64.0);
+    ring_total = 0;
+    wait_cycles(20);
+    for (int t = 4; t < 6; t++) random_template(t);
+    set_register(REG_ACK_TIMEOUT, 0);
+    check_stop_cut("stop during a cut");
+    check_stop(1, "stop with a SEND queued");
+    check_stats("misses");
+    check_window("misses");
+  endtask
 
   // ===========================================================================
   // Run: resets
@@ -1411,6 +1820,32 @@ module cowra_llr_tb;
       if (data[15:0] != 16'h0043 && data[15:0] != 16'h0044)
         fail($sformatf("ring reset %0d into a write left PAUSE_QUANTA %h", offset, data));
     end
+
+    // Core reset swept over a template write, from its request through the
+    // grant and the write to the done (spec 10.3, interface section 3)
+    for (int offset = 0; offset < 390; offset += 13) begin
+      logic [7:0]  tag;
+      logic [15:0] entry = REG_TEMPLATE + 16'(2 * 8 * 15);
+      logic [31:0] previous = 32'hA5A5_0000 + 32'(offset);
+      logic [31:0] written  = ~previous;
+      u_ring.write(entry, previous);
+      ring_sync();
+      tag = u_ring.new_tag();
+      @(negedge ring_clk);
+      u_ring.send_packet(0, RING_WRITE, tag, entry, written);
+      wait_cycles(offset);
+      core_reset_pulse(64.0);
+      u_ring.wait_packet(tag, 100, kind, hop, address, data, arrival);
+      if (!(kind == RING_WRITE_RESPONSE && data == written) && !(kind == RING_ERROR && data == ERROR_RESET))
+        fail($sformatf("core reset %0d cycles into a template write: answered %0d data %h (spec 2.3)", offset, kind,
+                       data));
+      repeat (4) @(negedge ring_clk);
+      read_now(entry, data);
+      if (data != written && (data != previous || kind == RING_WRITE_RESPONSE))
+        fail($sformatf("core reset %0d cycles into a template write answered %0d left %h, written %h over %h", offset,
+                       kind, data, written, previous));
+    end
+    u_ring.expect_read(REG_STATUS, 0, 32'h10, "memory write held after the template write sweep");
   endtask
 
   // ===========================================================================
@@ -1464,6 +1899,7 @@ module cowra_llr_tb;
       "credits":        run_credits();
       "faults":         run_faults();
       "templates":      run_templates();
+      "misses":         run_misses();
       "resets":         run_resets();
       "reset_sweep":    run_reset_sweep();
       "scan_clock":     run_scan_clock();
