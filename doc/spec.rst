@@ -708,15 +708,24 @@ Signals are routed on M1 to M7.
 13.2 Clock trees
 ----------------
 
-The core tree has about 12,000 sinks and is built for at most 350 ps of
+The core tree has about 17,000 sinks and is built for at most 350 ps of
 insertion and 80 ps of skew at every corner, with clock wires on M5 and M6.
 An RVT tree with the root mux and clock gates would reach about 480 ps at SS,
-so the mux and gate wrappers use SLVT cells, the tree buffers come from an LVT
-and SLVT list, and flip-flops stay RVT or LVT. The SLVT share of cells (at most
-35%) is counted with the tree in it. The SRAM clock pins are connected to the
-register tree after it is built, about 40 ps early, to reduce hold buffers at
-their 50 ps input hold. The ts tree is balanced to the core tree's insertion
-delay so that the 4:1 crossing needs few hold buffers.
+so the mux wrapper uses SLVT cells, every clock gate is an ICGx2 in SLVT, the
+tree buffers are SLVT (BUFx8 to BUFx24), and flip-flops stay LVT. The SLVT
+share of cells (at most 35%) is counted with the tree in it.
+
+Yosys gives one clock gate to each enable, and some gates drive over 2,000
+flip-flops. Each gate is cloned once for every cluster of at most 24 of its
+sinks and placed at the cluster's centre, and the trees are built from the
+three root muxes only, so every gate sits at a leaf and drives its cluster
+directly. The SRAM and regfile clock pins (or the wrapper's gate ahead of an
+SRAM) are taken off before the tree is built and connected afterwards to the
+tree net that reaches them about 40 ps ahead of the registers, to reduce hold
+buffers at their 50 ps input hold. The ts and ring trees get buffers at their
+roots until their mean arrival at SS is within 15 ps of the core tree's, so
+that the 4:1 crossing and the shift mode, in which all three trees hang from
+scan_clk, need few hold buffers.
 
 13.3 Power grid
 ---------------
@@ -751,5 +760,8 @@ two stages or more, the 80-to-64-byte rotation two, and SRAM read paths one
 (40 ps minimum input delay), the tx outputs (30 ps at the neighbour), every
 SRAM input (50 ps), the ts and core crossing, and scan shift across three
 trees at FF. Hold buffers must stay within 10% of standard-cell area, so hold
-repair runs in separate passes by cause (I/O, macro pins, cross-domain, scan
-shift), each naming its buffers by cause.
+repair runs in separate passes by cause, one session a pass in this order:
+I/O, macro pins, the core and ts crossing, skew within one tree, and scan
+shift (in the shift SDC). Each pass names its buffers hold_CAUSE_N, and the
+hold-buffer table is read from those names in the routed design.
+

@@ -67,10 +67,9 @@ RESIZE_INPUTS    = $(BUILD_DIR)/3_1_gpl.odb flow/setup.tcl flow/resize.tcl flow/
 PLACE_INPUTS     = $(BUILD_DIR)/3_2_resize.odb flow/setup.tcl flow/reports.tcl flow/detail_place.tcl $(FUNC_SDC)
 CTS_INPUTS       = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl \
                    flow/clock_gate_split.tcl flow/macro_clocks.tcl $(FUNC_SDC)
-HOLD_INPUTS      = $(BUILD_DIR)/4_1_cts.odb flow/setup.tcl flow/reports.tcl flow/hold.tcl $(FUNC_SDC)
-SHIFT_HOLD_INPUTS = $(BUILD_DIR)/4_2_hold.odb flow/setup.tcl flow/reports.tcl flow/shift_hold.tcl \
-                   $(FUNC_SDC) $(SHIFT_SDC)
-GRT_INPUTS       = $(BUILD_DIR)/4_3_shift_hold.odb flow/setup.tcl flow/reports.tcl flow/global_route.tcl $(FUNC_SDC)
+SETUP_INPUTS     = $(BUILD_DIR)/4_1_cts.odb flow/setup.tcl flow/reports.tcl flow/setup_repair.tcl $(FUNC_SDC)
+HOLD_INPUTS      = flow/setup.tcl flow/reports.tcl flow/hold_pass.tcl $(FUNC_SDC) $(SHIFT_SDC)
+GRT_INPUTS       = $(BUILD_DIR)/$(HOLD_LAST).odb flow/setup.tcl flow/reports.tcl flow/global_route.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
 FINAL_INPUTS     = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
 IR_INPUTS        = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/ir_estimate.tcl $(FUNC_SDC)
@@ -138,24 +137,34 @@ $(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/4_1_cts.sha
 	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
 
 # ------------------------------------------------------------------------------
-# Hold repair by cause
+# Setup repair on the trees, then hold repair by cause
 # ------------------------------------------------------------------------------
-$(BUILD_DIR)/4_2_hold.sha: $(BUILD_DIR)/4_1_cts.odb FORCE
-	$(call stamp,$(HOLD_INPUTS),$(HOLD_VARS))
+$(BUILD_DIR)/4_2_setup.sha: $(BUILD_DIR)/4_1_cts.odb FORCE
+	$(call stamp,$(SETUP_INPUTS),$(CTS_VARS))
 
-$(BUILD_DIR)/4_2_hold.odb: $(BUILD_DIR)/4_2_hold.sha
-	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_2_hold.log flow/hold.tcl
+$(BUILD_DIR)/4_2_setup.odb: $(BUILD_DIR)/4_2_setup.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_2_setup.log flow/setup_repair.tcl
 
-$(BUILD_DIR)/4_3_shift_hold.sha: $(BUILD_DIR)/4_2_hold.odb FORCE
-	$(call stamp,$(SHIFT_HOLD_INPUTS),$(HOLD_VARS))
+# One pass a cause, each in a session of its own and in this order. The
+# stage after each pass is named after it (4_3_hold_io and so on).
+HOLD_CAUSES = io macro cross local scan
+HOLD_STAGES = 4_2_setup $(foreach cause,$(HOLD_CAUSES),4_3_hold_$(cause))
+HOLD_LAST   = 4_3_hold_$(lastword $(HOLD_CAUSES))
 
-$(BUILD_DIR)/4_3_shift_hold.odb: $(BUILD_DIR)/4_3_shift_hold.sha
-	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_3_shift_hold.log flow/shift_hold.tcl
+define hold_pass
+$(BUILD_DIR)/4_3_hold_$(1).sha: $(BUILD_DIR)/$(2).odb FORCE
+	$$(call stamp,$(BUILD_DIR)/$(2).odb $$(HOLD_INPUTS),$$(HOLD_VARS))
+
+$(BUILD_DIR)/4_3_hold_$(1).odb: $(BUILD_DIR)/4_3_hold_$(1).sha
+	HOLD_CAUSE=$(1) HOLD_INPUT=$(2) HOLD_OUTPUT=4_3_hold_$(1) STAGE_DIR=$(BUILD_DIR) \
+	  $$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_3_hold_$(1).log flow/hold_pass.tcl
+endef
+$(foreach index,1 2 3 4 5,$(eval $(call hold_pass,$(word $(index),$(HOLD_CAUSES)),$(word $(index),$(HOLD_STAGES)))))
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-$(BUILD_DIR)/5_1_grt.sha: $(BUILD_DIR)/4_3_shift_hold.odb FORCE
+$(BUILD_DIR)/5_1_grt.sha: $(BUILD_DIR)/$(HOLD_LAST).odb FORCE
 	$(call stamp,$(GRT_INPUTS),$(GRT_VARS))
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sha
@@ -241,7 +250,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 place: $(BUILD_DIR)/3_place.odb
 
-cts: $(BUILD_DIR)/4_3_shift_hold.odb
+cts: $(BUILD_DIR)/$(HOLD_LAST).odb
 
 route: $(BUILD_DIR)/5_2_route.odb
 

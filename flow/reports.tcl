@@ -14,6 +14,8 @@ proc report_clock_slack {corner {check max}} {
       puts [format "%-10s %-6s %-5s %10s %12s %10s" $clock $corner $check "no path" "" ""]
       continue
     }
+    # The next search frees these path objects, so the slack is read first.
+    set worst_slack [sta::time_sta_ui [[lindex $worst 0] slack]]
     set failing [find_timing_paths -path_group $clock -sort_by_slack -scenes $corner \
       -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
     set total 0.0
@@ -21,7 +23,7 @@ proc report_clock_slack {corner {check max}} {
       set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
     }
     puts [format "%-10s %-6s %-5s %10.1f %12.1f %10d" $clock $corner $check \
-      [sta::time_sta_ui [[lindex $worst 0] slack]] $total [llength $failing]]
+      $worst_slack $total [llength $failing]]
   }
 }
 

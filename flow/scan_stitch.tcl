@@ -117,10 +117,28 @@ for {set strip 0} {$strip < $chains} {incr strip} {
     incr row_index
   }
 }
-foreach domain {ts_clk ring_clk} {
-  foreach member [lsort -integer -index 0 $by_domain($domain)] {
-    lappend order [lindex $member 2]
+# A lockup latch takes the last flop of each domain, and the latch has no
+# scan mux, so a synchroniser's first stage there would feed a second load.
+# Synchroniser flops therefore lead their domain's run, and the last core
+# flop is swapped with the nearest one that is not a synchroniser.
+for {set k [expr {[llength $order] - 1}]} {$k > 0 && [is_synchronizer [[lindex $order end] getName]]} {incr k -1} {
+  if {![is_synchronizer [[lindex $order $k] getName]]} {
+    set held [lindex $order end]
+    lset order end [lindex $order $k]
+    lset order $k $held
   }
+}
+foreach domain {ts_clk ring_clk} {
+  set leading  {}
+  set trailing {}
+  foreach member [lsort -integer -index 0 $by_domain($domain)] {
+    if {[is_synchronizer [[lindex $member 2] getName]]} {
+      lappend leading [lindex $member 2]
+    } else {
+      lappend trailing [lindex $member 2]
+    }
+  }
+  lappend order {*}$leading {*}$trailing
 }
 
 # ------------------------------------------------------------------------------

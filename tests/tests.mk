@@ -16,7 +16,7 @@ ci:
 # Function
 # ------------------------------------------------------------------------------
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
@@ -39,5 +39,15 @@ model:
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
+# Every result is rebuilt from the committed files, then signoff and the
+# project's own checks run. The target fails unless signoff says SIGNOFF PASS
+# and every own check passes, and it runs them all before it fails.
+SIGNOFF_DIR ?= build/signoff/full
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	$(MAKE) final views power-sources
+	@status=0 ; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) > build/signoff_full.log 2>&1 ; \
+	grep -E "^(PASS|FAIL|OPEN|N/A)|^SIGNOFF" build/signoff_full.log ; \
+	grep -q "^SIGNOFF PASS" build/signoff_full.log || status=1 ; \
+	$(MAKE) -k check-final || status=1 ; \
+	exit $$status
