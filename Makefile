@@ -6,3 +6,4 @@
 include flow/flow.mk
 
 include tests/tests.mk
+include flow/checks/checks.mk

@@ -2,7 +2,7 @@
 # cowra_llr.toml     Sign-off configuration of the cowra_llr block
 # ==============================================================================
 
-include = ["signoff/cowra_llr.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/cowra_llr.limits.toml", "signoff/power_sources.toml", "signoff/own_checks.toml"]
 design  = "design.json"
 
 # core_clk and ts_clk come from one PLL with aligned edges (4:1) and are

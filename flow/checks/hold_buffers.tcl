@@ -1,0 +1,89 @@
+# ==============================================================================
+# hold_buffers.tcl     Hold buffers by cause and their area
+# ==============================================================================
+read_db $::env(CHECK_ODB)
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set limit  $::env(HOLD_MAX_PCT)
+set causes $::env(HOLD_CAUSES)
+set misses 0
+
+foreach cause $causes {
+  set count($cause) 0
+  set area($cause)  0.0
+}
+
+# ------------------------------------------------------------------------------
+# Sort by name prefix
+# ------------------------------------------------------------------------------
+# The resizer names its hold buffers hold<N>, and the flow renames them to
+# hold_<cause>_<N> after each repair pass. A bare hold<N> left behind means a
+# pass whose cause was not recorded.
+set cell_area 0.0
+set unnamed   {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" ||
+      [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $size}]
+
+  set inst_name [$inst getName]
+  if {![string match hold* $inst_name]} {
+    continue
+  }
+  if {[regexp {^hold_([a-z]+)_} $inst_name -> cause] && $cause in $causes} {
+    incr count($cause)
+    set area($cause) [expr {$area($cause) + $size}]
+  } else {
+    lappend unnamed "$inst_name ($name)"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Table
+# ------------------------------------------------------------------------------
+if {$cell_area <= 0} {
+  puts "MISS  no standard cells in $::env(CHECK_ODB)"
+  puts "HOLD BUFFER CHECK FAIL"
+  exit 1
+}
+
+set lines [list [format "%-8s %8s %12s %10s" cause count "area um2" "% area"]]
+set total_count 0
+set total_area  0.0
+foreach cause $causes {
+  lappend lines [format "%-8s %8d %12.2f %10.2f" $cause $count($cause) $area($cause) \
+    [expr {100.0 * $area($cause) / $cell_area}]]
+  incr total_count $count($cause)
+  set total_area [expr {$total_area + $area($cause)}]
+}
+set total_share [expr {100.0 * $total_area / $cell_area}]
+lappend lines [format "%-8s %8d %12.2f %10.2f" total $total_count $total_area $total_share]
+lappend lines [format "standard-cell area %.2f um2 without filler, tap and decap cells" $cell_area]
+
+set table [open $::env(HOLD_TABLE) w]
+puts $table [join $lines "\n"]
+close $table
+puts [join $lines "\n"]
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+foreach entry $unnamed {
+  puts "MISS  $entry has no cause prefix of $causes"
+  incr misses
+}
+if {$total_share > $limit} {
+  puts [format "MISS  hold buffers take %.2f%% of the standard-cell area, allowed %s%%" $total_share $limit]
+  incr misses
+}
+if {$misses > 0} {
+  puts "HOLD BUFFER CHECK FAIL: $misses misses"
+  exit 1
+}
+puts [format "HOLD BUFFER CHECK PASS: %d buffers, %.2f%% of the standard-cell area, allowed %s%%" \
+  $total_count $total_share $limit]
