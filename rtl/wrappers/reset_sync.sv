@@ -11,7 +11,7 @@ module reset_sync (
 
     logic stage1;
     logic stage2;
-    logic stage2_copy_n;
+    logic stage3;
 
     // Assertion passes both stages too, since the kit's scan flops have no asynchronous reset.
     always_ff @(posedge clk) begin
@@ -19,14 +19,14 @@ module reset_sync (
         stage2 <= stage1;
     end
 
-    // A second last stage feeds a unit with many reset loads from its own
-    // flop. It is stored inverted so that synthesis does not merge it with
-    // stage2.
+    // A third stage feeds a unit with many reset loads from its own flop,
+    // one cycle after rst. The first stage must feed the second alone, so
+    // the copy is taken after the chain.
     always_ff @(posedge clk) begin
-        stage2_copy_n <= ~stage1;
+        stage3 <= stage2;
     end
 
     assign rst      = stage2;
-    assign rst_copy = ~stage2_copy_n;
+    assign rst_copy = stage3;
 
 endmodule
