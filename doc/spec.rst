@@ -84,8 +84,10 @@ The three resets are active low and asynchronous at the pins. Each is
 synchronized into its own domain by ``reset_sync`` (two flip-flops, assertion
 and release both synchronous), and all logic behind it uses synchronous reset,
 because ASAP7 scan flip-flops have no asynchronous reset. The core
-synchronizer has a second last stage that drives only the statistics reset,
-which has the same timing as the first.
+synchronizer has a third stage that drives only the statistics reset, so the
+statistics enter and leave reset one cycle after the rest of the core. No
+increment is lost, because every increment reaches the counters at least two
+cycles after the unit that makes it leaves reset.
 
 What a reset of each domain alone does is given below.
 

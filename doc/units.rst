@@ -73,5 +73,5 @@ port name here is binding for the RTL.
      sram_256x34 (same shape, 34 bits) around fakeram7_256x34.
      regfile_2clk_128x64 (wclk, write_en, waddr[6:0], wdata[63:0], wmask[63:0], rclk, read_en, raddr[6:0], rdata[63:0]), ungated, around fakeregfile_128x64 (ports wclk, rclk, wen_in, ren_in, waddr_in, raddr_in, wdata_in, wmask_in, rdata_out).
      fakeregfile_128x64 behavioural model with the Liberty's ports (the kit's model has the wrong ports).
-     clock_gate (clk, enable, test_enable, gclk) around an ICG kit cell; clock_mux (clk0, clk1, select, clk) around a kit cell; sync_2ff (clk, rst, d, q); reset_sync (clk, rst_n_async, rst, rst_copy) two flops, synchronous assert and release, outputs active-high; rst_copy comes from a second last stage (stored inverted so that synthesis keeps it) and drives only the statistics reset.
+     clock_gate (clk, enable, test_enable, gclk) around an ICG kit cell; clock_mux (clk0, clk1, select, clk) around a kit cell; sync_2ff (clk, rst, d, q); reset_sync (clk, rst_n_async, rst, rst_copy) two flops, synchronous assert and release, outputs active-high; rst_copy comes from a third stage, one cycle after rst, and drives only the statistics reset.
    top cowra_llr (rtl/cowra_llr.sv). Instantiates three clock_mux (core, ts, ring roots; select = test_mode; clk1 = scan_clk), three reset_sync, the units above with instance names u_rx_decoder, u_frame_generator, u_replay_ring, u_tx_arbiter, u_retry_controller, u_script_engine, u_stats_counters, u_ring_node, u_reg_bridge, u_tod_capture, and the two regfile wrappers u_script_mem and u_template_mem. scan_out tied to 0.
