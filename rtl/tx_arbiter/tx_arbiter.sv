@@ -321,10 +321,24 @@ module tx_arbiter (
     // =========================================================================
     // Statistics
     // =========================================================================
+    // The link control word is counted from the output register. The word
+    // after a core reset leaves in the first cycle out of reset, while the
+    // statistics reset still holds, and a count taken from the choice would
+    // be lost.
+    logic control_sent;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            control_sent <= 1'b0;
+        end else begin
+            control_sent <= (send == SEND_CONTROL);
+        end
+    end
+
     assign stat_tx_frame        = tx_valid & tx_eop;
     assign stat_tx_bytes        = tx_valid ? (tx_eop ? (7'd64 - {1'b0, tx_empty}) : 7'd64) : 7'd0;
     assign stat_replayed_frame  = (send == SEND_REPLAY) & replay_sop;
-    assign stat_control_frame   = (send == SEND_CONTROL);
+    assign stat_control_frame   = control_sent;
     assign stat_pause_frame     = (send == SEND_PAUSE);
     assign stat_dropped_frame   = new_write & new_eop & new_drop;
     assign stat_corrupted_frame = word_corrupt;
