@@ -500,6 +500,7 @@ module retry_controller (
     logic [14:0]       entered_offset;
     logic [13:0]       entered_length;
     logic [14:0]       end_offset;
+    logic              free_whole_ring;
 
     // The end offset is summed from the held offset and length of the last
     // frame that entered, which keeps the ring packer's pointer out of this
@@ -507,6 +508,11 @@ module retry_controller (
     assign end_offset   = entered_offset + {1'b0, entered_length};
     assign probe_behind = next - nak_hint_seq;
     assign fast_free    = ack_apply & probe_valid[5] & (probe_seq[5] == ctl_expect);
+
+    // A free of all 32,768 held bytes lands on the same offset, so the
+    // distance reads 0 and the lap bit must be carried in explicitly. Both
+    // compares are taken from flops to keep them off the ACK path.
+    assign free_whole_ring = (probe_seq[5] != seq_free) & (probe_offset[5] == pointer_free[14:0]);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -562,7 +568,7 @@ module retry_controller (
             if (fast_free) begin
                 free_issue   <= ctl_expect;
                 seq_free     <= ctl_expect;
-                pointer_free <= pointer_free + {1'b0, 15'(probe_offset[5] - pointer_free[14:0])};
+                pointer_free <= pointer_free + {free_whole_ring, 15'(probe_offset[5] - pointer_free[14:0])};
             end else begin
                 if (free_grant != 2'b00) begin
                     free_issue <= free_issue + 12'd1;
