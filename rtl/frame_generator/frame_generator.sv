@@ -181,6 +181,7 @@ module frame_generator
     logic              fill_slot;
     logic [1:0]        slot_referenced;
     logic [1:0]        slot_free;
+    logic              stop_drain;
 
     sequencer_t        sequencer;
     sequencer_t        sequencer_next;
@@ -254,7 +255,20 @@ module frame_generator
         end
     end
 
-    assign cmd_ready = slot_free[fill_slot];
+    // After a STOP, no SEND is taken until the stopped script's frames are
+    // completely in the ring, so a restore never has to bring back frames
+    // of the next script
+    assign cmd_ready = slot_free[fill_slot] & ~stop_drain;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stop_drain <= 1'b0;
+        end else if (engine_stop) begin
+            stop_drain <= 1'b1;
+        end else if ((checkpoint_valid == '0) && !record_valid) begin
+            stop_drain <= 1'b0;
+        end
+    end
 
     // =========================================================================
     // Sequencer and record
@@ -544,6 +558,14 @@ module frame_generator
                         slot_pending[k] <= 1'b0;
                     end
                 end
+
+                // A cut after STOP sends the cut frame again and nothing
+                // more, since the checkpoint still holds the abandoned SEND
+                if (stop_drain || engine_stop) begin
+                    sequencer.active <= 1'b0;
+                    sequencer.slot   <= 1'b1;
+                    slot_pending     <= 2'b00;
+                end
             end else begin
                 if (activate || (record_produce && sequencer.remaining == 16'd1 && slot_pending[other_slot])) begin
                     slot_pending[other_slot] <= 1'b0;
@@ -603,12 +625,21 @@ module frame_generator
                     frame_index_following <= 32'd1;
                 end
 
-                // STOP abandons the SENDs but not the frame under way
+                // STOP abandons the SENDs but not the frame under way. The
+                // pointer goes back over a dropped record so that the next
+                // frame lands where the packer writes.
                 if (engine_stop) begin
-                    slot_pending     <= 2'b00;
-                    sequencer.active <= 1'b0;
-                    record_valid     <= 1'b0;
+                    slot_pending      <= 2'b00;
+                    sequencer.active  <= 1'b0;
+                    sequencer.slot    <= 1'b1;
+                    sequencer.pointer <= record_valid ? record.offset : sequencer.pointer;
+                    record_valid      <= 1'b0;
                 end
+            end
+
+            // The next SEND goes to the slot that activates first
+            if (engine_stop) begin
+                fill_slot <= 1'b0;
             end
 
             // Instruction intake, also in a restore cycle
