@@ -118,6 +118,9 @@ STAT_LOW read in the cycle of an increment            The snapshot holds the val
 Write to SLOT_CONTROL in the cycle its frame starts   The write wins and the slot does not fire
 CONTROL.STOP during a SEND                            The frame under way completes, the rest of
                                                       the SEND is abandoned
+NAK that cuts the frame under way after CONTROL.STOP  The cut frame is sent again after the
+                                                      replay. The rest of the SEND stays
+                                                      abandoned
 NAK during a replay                                   The replay restarts from the new NAK's
                                                       sequence number, 10 cycles after its eop
 ACK timeout during a replay                           Cannot happen: the timer is held during a

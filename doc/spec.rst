@@ -507,6 +507,11 @@ Opcode   Name    Fields and action
 
 An unknown opcode stops the engine with ``STATUS.FAULT`` set.
 
+The generator holds at most two SEND instructions, the one being sent and the
+next, and sends them in the order taken. STOP discards both, and the SENDs of
+a script started afterwards leave in their own order. A SEND of that script is
+taken only when every frame of the stopped script is completely in the ring.
+
 7.2 Trigger slots
 -----------------
 
