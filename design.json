@@ -97,7 +97,8 @@
       "+test=templates",
       "+test=resets +seed=3",
       "+test=reset_sweep +seed=2",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=misses"
     ]
   },
   "spec": "doc/spec.rst",
