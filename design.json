@@ -98,7 +98,7 @@
       "+test=resets +seed=3",
       "+test=reset_sweep +seed=2",
       "+test=scan_clock",
-      "+test=misses"
+      "+test=stop_and_free"
     ]
   },
   "spec": "doc/spec.rst",

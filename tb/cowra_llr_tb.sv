@@ -840,7 +840,7 @@ module cowra_llr_tb;
       fail($sformatf("%s: %0d idle east cycles before the cut frame was sent again (spec 5.5, 6.2)", what, idle));
     wait_cycles(200);
 
-    // One ACK of all 32,768 held bytes is left to the run of known misses.
+    // One ACK of all 32,768 held bytes is left to the run stop_and_free.
     if (!whole_ring_ack) begin
       u_partner.send_control(seq_add(first_seq, leads + 1), 1'b0);
       wait_cycles(40);
@@ -1605,9 +1605,9 @@ module cowra_llr_tb;
   endfunction
 
   // ===========================================================================
-  // Run: known misses of the RTL
+  // Run: whole-ring free and STOP with queued and cut frames
   // ===========================================================================
-  task automatic run_misses();
+  task automatic run_stop_and_free();
     for (int t = 0; t < 2; t++) random_template(t);
     set_register(REG_ACK_TIMEOUT, 0);
     ring_limit_cut(1, 0, 1, "ACK of the whole ring");
@@ -1620,8 +1620,8 @@ module cowra_llr_tb;
     set_register(REG_ACK_TIMEOUT, 0);
     check_stop_cut("stop during a cut");
     check_stop(1, "stop with a SEND queued");
-    check_stats("misses");
-    check_window("misses");
+    check_stats("stop_and_free");
+    check_window("stop_and_free");
   endtask
 
   // ===========================================================================
@@ -1899,7 +1899,7 @@ module cowra_llr_tb;
       "credits":        run_credits();
       "faults":         run_faults();
       "templates":      run_templates();
-      "misses":         run_misses();
+      "stop_and_free":  run_stop_and_free();
       "resets":         run_resets();
       "reset_sweep":    run_reset_sweep();
       "scan_clock":     run_scan_clock();
