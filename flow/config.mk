@@ -92,9 +92,10 @@ export MAX_UTILIZATION      = 60
 # Clock tree
 # ------------------------------------------------------------------------------
 # An RVT tree with the root mux and ICGx1 gates reaches about 480 ps at SS,
-# so gates and tree buffers are SLVT.
+# so gates and tree buffers are SLVT. Clock wires are estimated on M5, and
+# M7 is allowed for the stubs to the clock pins on M7.
 export CLOCK_MIN_LAYER      = M5
-export CLOCK_MAX_LAYER      = M6
+export CLOCK_MAX_LAYER      = M7
 export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
 export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS          = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
@@ -119,6 +120,9 @@ export HOLD_BUFFER_PCT      = 20
 # Routing and fill
 # ------------------------------------------------------------------------------
 export ROUTING_ADJUSTMENT      = 0.25
+export ROUTING_ADJUSTMENT_UPPER = 0.10
+export ROUTING_ITERATIONS      = 10
+export GRT_SETUP_REPAIR        = 1
 export DETAIL_ROUTE_ITERATIONS = 64
 export FILL_CELLS              = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                    DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \

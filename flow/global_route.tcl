@@ -9,30 +9,42 @@ load_stage $::env(STAGE_DIR)/4_3_hold_scan.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+# Over the ring banks, whose obstructions reach M4, M6 is the only
+# horizontal layer, and the first global route overflowed there (33,378 over
+# the ring row and its channels, 26,000 of it on M4 and M6). M6 and M7 keep
+# more of their tracks.
+set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT_UPPER)
 
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations $::env(ROUTING_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(STAGE_DIR)/5_1_congestion.rpt
+
+write_db $::env(STAGE_DIR)/5_1_grt.odb
 
 estimate_parasitics -global_routing
 set timing_report $::env(STAGE_DIR)/5_1_grt_timing.txt
 tee -file $timing_report {report_clock_slack slow}
 tee -file $timing_report -append {report_clock_slack fast min}
+tee -file $timing_report -append {report_worst_paths core_clk slow 10}
+tee -file $timing_report -append {report_failing_units core_clk slow}
 
 # ------------------------------------------------------------------------------
 # Setup repair on routed parasitics
 # ------------------------------------------------------------------------------
 # Hold buffers of the earlier passes are kept, since their removal would
 # undo the repair by cause.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-  -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_repair.rpt
-check_placement -verbose
+if {$::env(GRT_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+    -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_repair.rpt
+  check_placement -verbose
+  write_db $::env(STAGE_DIR)/5_1_grt.odb
+}
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -45,5 +57,3 @@ tee -file $timing_report -append {report_worst_paths core_clk slow 10}
 tee -file $timing_report -append {report_failing_units core_clk slow}
 tee -file $timing_report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $timing_report -append {report_design_area}
-
-write_db $::env(STAGE_DIR)/5_1_grt.odb
