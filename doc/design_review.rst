@@ -116,10 +116,11 @@ the test or run that covers it. Bench runs are named by their plusargs.
        and two more levels is about 480 ps, and about 380 ps in LVT, against
        350 ps.
      - medium
-     - Mux and gate wrappers in SLVT, tree buffers from an LVT and SLVT list,
-       flip-flops RVT or LVT, ICGx2 or larger or gates near the leaves. The
-       SLVT share is counted with the tree in it.
-     - Clock-tree trial with the project's insertion and SLVT scripts
+     - Mux and gate wrappers in SLVT, tree buffers in SLVT, flip-flops LVT,
+       ICGx2 gates in SLVT cloned down to the leaves. The SLVT share is
+       counted with the tree in it.
+     - Clock-tree trials of run r07, ``make check-clock-tree`` and
+       ``make check-slvt``
    * - R11
      - The cell ceiling of 100,000 would let synthesis reach three times the
        estimate.

@@ -25,6 +25,12 @@ the two together. ring_clk and scan_clk are asynchronous to both. The three
 resets are asynchronous at the pins and must be held low for the lengths given
 in section 2.3 of the specification.
 
+The block's trees start at its clock pins with the SDC's driving cell
+(BUFx4) ahead of each. The ts and ring trees are balanced to the core tree's
+mean arrival, about 346 ps at SS in the first routed pass, so the chip top
+sees one latency for all three functional clocks. That figure is above the
+350 ps target at the late registers and will change with the tree.
+
 3. Power
 ========
 

@@ -10,8 +10,7 @@ set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $::env(STAGE_DIR)/5_2_route_drc.rpt \
+detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $::env(STAGE_DIR)/5_2_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1
 
 check_antennas -report_file $::env(STAGE_DIR)/5_2_antennas.rpt

@@ -7,9 +7,9 @@ cowra_llr run table
 ===================
 
 Each run that decided something is listed below, with a record of its own
-where one was written. Timing is at SS with 5% derates and 30 ps of setup
-uncertainty on core_clk. Placement runs use ideal clocks, so hold, overflow
-and DRC are not yet measured ("-").
+where one was written. Setup timing is at SS and hold at FF, with 5% derates
+and 30 ps of setup uncertainty on core_clk. Placement runs use ideal clocks,
+and what a run did not measure is shown as "-".
 
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 Run   Commit     Stage reached      WNS (ps)    TNS (ns)      Hold   Overflow  DRC   Area (um2)     Record
@@ -20,10 +20,18 @@ r03   e66f2dd    mutants            -           -             -      -         -
 r04   6c21f15    placement          -59.1       -44.4         -      -         -     29,074         ``r04_timing_fixes.rst``
 r05   5eec19d    placement          -80.0       -43.8         -      -         -     29,137         ``r04_timing_fixes.rst``
 r06   acaf09d    placement          -86.8       -34.9         -      -         -     29,199         ``r04_timing_fixes.rst``
+r07   acaf09d    clock tree trials  -           -             -      -         -     -              ``r07_clock_tree.rst``
+r08   4408da1    placement          -99.8       -96.2         -      -         -     29,613         ``r08_placement_closure.rst``
+r09   e539fa6    placement          +1.1        0             -      -         -     29,269         ``r08_placement_closure.rst``
+r10   04897f7    placement          +0.2        0             -      -         -     29,212         ``r08_placement_closure.rst``
+r11   04897f7    global route       -399.5      -71.9         -107.0 2,335     -     29,578         ``r11_first_route.rst``
+r12   0e08ae3    placement          +1.0        0             -      -         -     29,272         ``r08_placement_closure.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
-macros); for r01 it is the standard-cell area of the synthesized netlist.
+macros), for r11 after the hold passes; for r01 it is the standard-cell area
+of the synthesized netlist. Runs from r11 on were made with the flow of their
+own record, on the RTL of the commit given.
 
 ``signoff.csv`` is written by ``signoff run --record`` once a whole run has
 completed, and does not exist yet.

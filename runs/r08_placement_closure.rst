@@ -59,7 +59,19 @@ r10 against 1,069 in r09.
 No latency changed: the bench measures the NAK turnaround at 10 cycles and
 the ACK at 6 on r10's RTL, and every bench run passes.
 
-3. What is left
+3. Run r12
+==========
+
+The RTL of commit 0e08ae3 fixes three faults that the bench found after r10
+(a free of the whole ring, STOP with a queued SEND, and a NAK cut after
+STOP). Synthesis gives 106,374 cells (17,183 flip-flops) and a core of 328.2
+x 162.0 um at 53%. Placed timing stays closed: core_clk +1.0 ps at SS with
+no failing endpoint, ts_clk +311 ps, ring_clk +1,632 ps, core_clk +211 ps at
+FF. The stage report of r12 crashed in the clock slack summary, which read a
+path after the next search had freed it, so the last stage was run with the
+corrected summary of commit 16902dc.
+
+4. What is left
 ===============
 
 The repair stops at 0 ps, so r10 has no setup margin for the clock tree.
