@@ -95,7 +95,28 @@ Their nets detour round the congested channels, and a weak cell drives
 unregistered and crosses the ring row to all eight banks, so the channels
 carry about 2,000 write and read bits between four pairs of banks.
 
-5. What is left
+5. Detailed route
+=================
+
+Detailed routing started from the global route without repair, on 12
+threads. Its first attempt stopped at once because ``-bottom_routing_layer``
+is no longer accepted (the layers now come from ``set_routing_layers``). The
+second read 1,344,355 guides, grew to 45 GB while it built its shape queries
+(with the M5 straps at 2.7 um and the straps of M6 to M9 among them), and
+ended its first iteration with:
+
+.. code-block:: text
+
+   Completing 100% with 39189 violations.
+   [INFO DRT-0199]   Number of violations = 50215.
+
+It reached 46 GB of the machine's 47 GB in the second iteration, where the
+run was ended, so no final database, GDS or whole ``signoff run`` exists for
+r11. The congestion that global routing left over the ring row is the first
+cause to remove, and the router's memory must come down before the next
+attempt.
+
+6. What is left
 ===============
 
 The bank write data needs input registers in the channel beside each bank

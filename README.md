@@ -15,19 +15,22 @@ in blue and other cells in grey.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. The whole flow
-runs from synthesis to GDS, and the first pass through the clock tree, hold
+The design is **not signed off**, and the RTL is not frozen. The flow has
+stages from synthesis to GDS. The first pass through the clock tree, hold
 repair and routing (run r11) was made on the RTL of commit `04897f7` with the
-flow of commit `11b72bd`. That pass shows the next work: the bank write data
-misses setup by about 400 ps after global routing, through the congested ring
+flow of commit `11b72bd`, and reached global routing. Detailed routing grew to
+46 GB of the machine's 47 GB with 50,215 violations after its first
+iteration and did not finish, so the final, GDS and view stages have not run
+on the design. That pass shows the next work: the bank write data misses
+setup by about 400 ps after global routing, through the congested ring
 channels, and the core clock tree's spread exceeds the skew and insertion
 limits. The RTL of this commit adds three fixes found by the bench after
 r11 (section 6.2, 7.1 and interface 3 of the specification), which were
 placed on their own (+1.0 ps at SS) but have not been through the later
 stages.
 
-No whole `signoff run` has been made yet, because detailed routing of r11
-did not finish (see `signoff/pending`). The checks of `signoff` that ran on
+No whole `signoff run` has been made yet, because there is no routed
+database (see `signoff/pending`). The checks of `signoff` that ran on
 this commit's RTL are lock, design, bench, coverage and mutants, which pass.
 The crossing, structure and size checks ran on the r10 placement: structure
 and size pass, and crossings found a reset synchronizer whose first stage fed
@@ -99,7 +102,9 @@ a closing `N passed, N failed`.
 | `make model` | The two Murphi models with rumur (about six minutes, outside CI) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files.
+committed files. The stages after global routing (`route`, `final`, `views`)
+and `make signoff` have not yet completed on this design, and the own checks
+that need a final database have run only on the hold-repaired one.
 
 ## Tools
 
