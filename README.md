@@ -75,7 +75,11 @@ after scan and 12,548 um2 of macros. The count by unit and the reasons for the
 overrun are in `runs/r01_first_synthesis.rst`.
 
 What is open is listed in `signoff/pending`, each row with its figure and
-cause, and in the run records under `runs/`.
+cause, and in the run records under `runs/`. One case is known to be
+unhandled and untested: a START during the drain after a STOP, when a later
+NAK cut restores a frame of the stopped script, starts the new script's PRBS
+state and frame index at once, so one of the two frames can leave with the
+wrong payload.
 
 ## Building and testing
 
