@@ -85,6 +85,9 @@ export MAX_ROUTING_LAYER    = M7
 # The padded cells need 0.55 of the free area. At 0.60 the placer converges
 # below 10% overflow with room left for repair buffers.
 export PLACE_DENSITY        = 0.60
+# Largest density in the ring channels and east of bank 7, in percent
+export RING_CHANNEL_DENSITY = 30
+export RING_EAST_DENSITY    = 25
 export TIMING_DRIVEN        = 0
 export CORNERS              = slow fast
 
@@ -108,12 +111,14 @@ export MAX_UTILIZATION      = 60
 # M7 is allowed for the stubs to the clock pins on M7.
 export CLOCK_MIN_LAYER      = M5
 export CLOCK_MAX_LAYER      = M7
-export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
+export CLOCK_GATE_TREE_CELL = ICGx3_ASAP7_75t_SL
 export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS          = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 30
 export CTS_CLUSTER_DIAMETER = 60
-export CLOCK_GATE_FANOUT    = 24
+# Clones of ICGx2 with 24 sinks within 20 um reached 71 ps of clock slew at
+# TT on placement parasitics, against 60 ps at the clock pins.
+export CLOCK_GATE_FANOUT    = 16
 export CLOCK_GATE_DIAMETER  = 20
 export CLOCK_BALANCE_BUFFER = BUFx8_ASAP7_75t_SL
 export CLOCK_BALANCE_PS     = 15

@@ -44,7 +44,7 @@ SYNTH_VARS     = DESIGN_NAME RTL_FILES RTL_INCLUDES TOP_PARAMS MACRO_MASTERS UNI
                  ASAP7_USE_VT DONT_USE_CELLS CLOCK_GATE_CELL ADDER_MAP_FILE ABC_SCRIPT ABC_CLOCK_PS
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT TAP_CELL SCAN_FLOP_CELL SLOW_LIB_FILES \
                  MACRO_HALO WEST_BAND RING_CHANNEL NORTH_CHANNEL
-GPL_VARS       = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS FAST_LIB_FILES
+GPL_VARS       = PLACE_DENSITY RING_CHANNEL_DENSITY RING_EAST_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS FAST_LIB_FILES
 RESIZE_VARS    = $(GPL_VARS) SCAN_CHAINS LOCKUP_LATCH_CELL SLEW_MARGIN_PCT CAP_MARGIN_PCT
 PLACE_VARS     = $(RESIZE_VARS) SETUP_MARGIN_PS REPAIR_TNS_PCT MAX_UTILIZATION
 CTS_VARS       = $(PLACE_VARS) CLOCK_MIN_LAYER CLOCK_MAX_LAYER CLOCK_GATE_TREE_CELL CTS_ROOT_BUFFER \
@@ -68,7 +68,7 @@ PLACE_INPUTS     = $(BUILD_DIR)/3_2_resize.odb flow/setup.tcl flow/reports.tcl f
 CTS_INPUTS       = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl \
                    flow/clock_gate_split.tcl flow/macro_clocks.tcl $(FUNC_SDC)
 SETUP_INPUTS     = $(BUILD_DIR)/4_1_cts.odb flow/setup.tcl flow/reports.tcl flow/setup_repair.tcl $(FUNC_SDC)
-HOLD_INPUTS      = flow/setup.tcl flow/reports.tcl flow/hold_pass.tcl $(FUNC_SDC) $(SHIFT_SDC)
+HOLD_INPUTS      = flow/setup.tcl flow/reports.tcl flow/hold_pass.tcl flow/hold_causes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 GRT_INPUTS       = $(BUILD_DIR)/$(HOLD_LAST).odb flow/setup.tcl flow/reports.tcl flow/global_route.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
 FINAL_INPUTS     = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
