@@ -87,7 +87,7 @@ export MAX_ROUTING_LAYER    = M7
 export PLACE_DENSITY        = 0.60
 # Largest density in the ring channels and east of bank 7, in percent
 export RING_CHANNEL_DENSITY = 30
-export RING_EAST_DENSITY    = 25
+export RING_EAST_DENSITY    = 45
 export TIMING_DRIVEN        = 0
 export CORNERS              = slow fast
 
