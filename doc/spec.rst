@@ -792,5 +792,8 @@ trees at FF. Hold buffers must stay within 10% of standard-cell area, so hold
 repair runs in separate passes by cause, one session a pass in this order:
 I/O, macro pins, the core and ts crossing, skew within one tree, and scan
 shift (in the shift SDC). Each pass names its buffers hold_CAUSE_N, and the
-hold-buffer table is read from those names in the routed design.
+hold-buffer table is read from those names in the routed design. The same
+passes run again on the routed database, on its extracted parasitics, and
+name their buffers hold_CAUSE_route_N. Only the nets of those buffers are
+routed again.
 

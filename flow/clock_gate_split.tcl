@@ -109,3 +109,90 @@ foreach gate $gates {
   }
 }
 puts "clock gates: [llength $gates], clones added: $clones, at most $limit sinks within $::env(CLOCK_GATE_DIAMETER) um each"
+
+# ------------------------------------------------------------------------------
+# Late gates one tree level up
+# ------------------------------------------------------------------------------
+# The tree builder balances each gate's clock pin with the free registers, so
+# the registers behind a gate arrive one gate delay late. In r14 the tx_data
+# registers behind one enable arrived 30 to 44 ps after the mean at SS, which
+# broke the port skew after routing. Every gate whose registers arrive more
+# than threshold ps after its clock's mean moves to the input net of the tree
+# buffer that drives it, about one buffer delay earlier.
+proc gate_sink_arrival {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set arrivals {}
+  foreach iterm [lrange [$net getITerms] 0 8] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set value [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend arrivals $value
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc raise_late_gates {corner threshold} {
+  set block [ord::get_db_block]
+  set means [dict create]
+  set moves {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set clocks [get_property [sta::find_pin "[$gate getName]/CLK"] clocks]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_clock_arrival $clock $corner]
+    }
+    set arrival [gate_sink_arrival $gate]
+    if {$arrival ne "" && $arrival - [dict get $means $clock] > $threshold} {
+      lappend moves [list $clock_pin [[$driver findITerm A] getNet] $driver]
+    }
+  }
+
+  set emptied [dict create]
+  foreach move $moves {
+    lassign $move clock_pin upper driver
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    dict set emptied [$driver getName] $driver
+  }
+  set removed 0
+  dict for {name driver} $emptied {
+    set output [$driver getFirstOutput]
+    if {[llength [[$output getNet] getITerms]] > 1} {
+      continue
+    }
+    set dangling [$output getNet]
+    foreach iterm [$driver getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $dangling
+    incr removed
+  }
+  puts "late gates raised one level: [llength $moves], tree buffers left without load and removed: $removed"
+}

@@ -71,7 +71,7 @@ SETUP_INPUTS     = $(BUILD_DIR)/4_1_cts.odb flow/setup.tcl flow/reports.tcl flow
 HOLD_INPUTS      = flow/setup.tcl flow/reports.tcl flow/hold_pass.tcl flow/hold_causes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 GRT_INPUTS       = $(BUILD_DIR)/$(HOLD_LAST).odb flow/setup.tcl flow/reports.tcl flow/global_route.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
-FINAL_INPUTS     = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
+FINAL_INPUTS     = $(BUILD_DIR)/5_4_eco_route.odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
 IR_INPUTS        = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/ir_estimate.tcl $(FUNC_SDC)
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
@@ -179,9 +179,42 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha
 	  -log $(BUILD_DIR)/logs/5_2_route.log flow/detail_route.tcl
 
 # ------------------------------------------------------------------------------
+# Hold repair on the routed database
+# ------------------------------------------------------------------------------
+# The parasitics are extracted once, then one pass a cause runs in a session
+# of its own as before routing, and the new buffers are routed last.
+ECO_STAGES = 5_3_extract $(foreach cause,$(HOLD_CAUSES),5_3_eco_$(cause))
+ECO_LAST   = 5_3_eco_$(lastword $(HOLD_CAUSES))
+ECO_INPUTS = flow/setup.tcl flow/reports.tcl flow/hold_causes.tcl flow/eco_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+$(BUILD_DIR)/5_3_extract.sha: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/eco_extract.tcl,$(DRT_VARS))
+
+$(BUILD_DIR)/5_3_extract.odb: $(BUILD_DIR)/5_3_extract.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_extract.log flow/eco_extract.tcl
+	cp $(BUILD_DIR)/5_2_route.odb $@
+
+define eco_pass
+$(BUILD_DIR)/5_3_eco_$(1).sha: $(BUILD_DIR)/$(2).odb FORCE
+	$$(call stamp,$(BUILD_DIR)/$(2).odb $$(ECO_INPUTS),$$(DRT_VARS))
+
+$(BUILD_DIR)/5_3_eco_$(1).odb: $(BUILD_DIR)/5_3_eco_$(1).sha
+	HOLD_CAUSE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=5_3_eco_$(1) STAGE_DIR=$(BUILD_DIR) \
+	  $$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_eco_$(1).log flow/eco_hold.tcl
+endef
+$(foreach index,1 2 3 4 5,$(eval $(call eco_pass,$(word $(index),$(HOLD_CAUSES)),$(word $(index),$(ECO_STAGES)))))
+
+$(BUILD_DIR)/5_4_eco_route.sha: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
+	$(call stamp,$(BUILD_DIR)/$(ECO_LAST).odb flow/setup.tcl flow/eco_route.tcl,$(DRT_VARS))
+
+$(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_4_eco_route.sha
+	LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) ECO_INPUT=$(ECO_LAST) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
+	  -log $(BUILD_DIR)/logs/5_4_eco_route.log flow/eco_route.tcl
+
+# ------------------------------------------------------------------------------
 # Final database, netlist, views and GDS
 # ------------------------------------------------------------------------------
-$(BUILD_DIR)/6_final.sha: $(BUILD_DIR)/5_2_route.odb FORCE
+$(BUILD_DIR)/6_final.sha: $(BUILD_DIR)/5_4_eco_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_VARS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/6_final.sha
@@ -244,7 +277,7 @@ $(BUILD_DIR)/4_ir.rpt: $(BUILD_DIR)/4_ir.sha
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: synth floorplan place cts route final views power-sources ci-flow check-floorplan ir-estimate early clean
+.PHONY: synth floorplan place cts route eco final views power-sources ci-flow check-floorplan ir-estimate early clean
 
 synth: $(BUILD_DIR)/1_synth.v
 
@@ -255,6 +288,8 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/$(HOLD_LAST).odb
 
 route: $(BUILD_DIR)/5_2_route.odb
+
+eco: $(BUILD_DIR)/5_4_eco_route.odb
 
 final: $(BUILD_DIR)/final.gds
 

@@ -49,6 +49,12 @@ if {$::env(TIMING_DRIVEN)} {
 }
 global_placement {*}$placement_args
 
+# The detailed placer takes a partial blockage for a full one and would move
+# every cell out of the channels, so the limits end with global placement.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

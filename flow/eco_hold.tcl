@@ -1,0 +1,67 @@
+# ==============================================================================
+# eco_hold.tcl     Hold repair by cause on the routed database
+# ==============================================================================
+# One pass a cause, each in a session of its own, on the parasitics extracted
+# from the routed database. Nets that an earlier pass split are read without
+# their wires, which makes their hold slack look worse, never better.
+source flow/setup.tcl
+source flow/reports.tcl
+source flow/hold_causes.tcl
+set ::clock_tree_built 1
+set cause $::env(HOLD_CAUSE)
+if {$cause eq "scan"} {
+  load_stage $::env(STAGE_DIR)/$::env(ECO_INPUT).odb $::env(SHIFT_SDC)
+} else {
+  load_stage $::env(STAGE_DIR)/$::env(ECO_INPUT).odb
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/5_3_route.spef
+}
+open_hold_cause $cause
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set timing_report $::env(STAGE_DIR)/$::env(ECO_OUTPUT)_timing.txt
+tee -file $timing_report {report_clock_slack fast min}
+tee -file $timing_report -append {report_clock_slack slow min}
+
+# Routed cells are locked, so that only the new buffers are legalized.
+set block  [ord::get_db_block]
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+
+# Buffers of this pass are named hold_CAUSE_route_N, after those of the
+# passes before routing.
+set count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst rename "hold_${cause}_route_[incr count]"
+  }
+}
+puts "hold pass $cause after routing: $count cells"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+write_db $::env(STAGE_DIR)/$::env(ECO_OUTPUT).odb
+
+tee -file $timing_report -append {report_clock_slack fast min}
+tee -file $timing_report -append {report_clock_slack slow min}
+tee -file $timing_report -append {report_clock_slack slow}
