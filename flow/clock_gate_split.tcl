@@ -111,88 +111,67 @@ foreach gate $gates {
 puts "clock gates: [llength $gates], clones added: $clones, at most $limit sinks within $::env(CLOCK_GATE_DIAMETER) um each"
 
 # ------------------------------------------------------------------------------
-# Late gates one tree level up
+# Gates of the port registers
 # ------------------------------------------------------------------------------
 # The tree builder balances each gate's clock pin with the free registers, so
 # the registers behind a gate arrive one gate delay late. In r14 the tx_data
-# registers behind one enable arrived 30 to 44 ps after the mean at SS, which
-# broke the port skew after routing. Every gate whose registers arrive more
-# than threshold ps after its clock's mean moves to the input net of the tree
-# buffer that drives it, about one buffer delay earlier.
-proc gate_sink_arrival {gate} {
-  set net [[$gate findITerm GCLK] getNet]
-  set arrivals {}
-  foreach iterm [lrange [$net getITerms] 0 8] {
-    if {![$iterm isInputSignal]} {
+# registers behind one enable arrived 30 to 44 ps after the mean at SS, and
+# 67 ps after it once routed, against 50 ps for registers on port paths.
+# Moving those gates one tree level up put them on long upper nets and made
+# the latest register 49 ps later still, so the gates of the port registers
+# (found through buffers and the inverter behind a scan flip-flop's QN) are
+# taken off before the tree is built and hung on it afterwards, as the SRAM
+# clocks are.
+proc port_registers {pattern} {
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
       continue
     }
-    set value [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    if {[string is double -strict $value] && abs($value) < 1e6} {
-      lappend arrivals $value
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    return ""
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc raise_late_gates {corner threshold} {
-  set block [ord::get_db_block]
-  set means [dict create]
-  set moves {}
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+    set frontier [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          set other [expr {[$iterm isOutputSignal] ? [$inst findITerm A] : [$inst getFirstOutput]}]
+          if {[$other getNet] ne "NULL"} {
+            lappend frontier [$other getNet]
+          }
+        } elseif {[$inst findITerm CLK] ne "NULL"} {
+          dict set registers [$inst getName] $inst
+        }
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set clocks [get_property [sta::find_pin "[$gate getName]/CLK"] clocks]
-    if {[llength $clocks] == 0} {
-      continue
-    }
-    set clock [get_name [lindex $clocks 0]]
-    if {![dict exists $means $clock]} {
-      dict set means $clock [mean_clock_arrival $clock $corner]
-    }
-    set arrival [gate_sink_arrival $gate]
-    if {$arrival ne "" && $arrival - [dict get $means $clock] > $threshold} {
-      lappend moves [list $clock_pin [[$driver findITerm A] getNet] $driver]
-    }
   }
+  return [dict values $registers]
+}
 
-  set emptied [dict create]
-  foreach move $moves {
-    lassign $move clock_pin upper driver
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    dict set emptied [$driver getName] $driver
-  }
-  set removed 0
-  dict for {name driver} $emptied {
-    set output [$driver getFirstOutput]
-    if {[llength [[$output getNet] getITerms]] > 1} {
+proc detach_port_gates {} {
+  set gates [dict create]
+  foreach register [concat [port_registers rx_*] [port_registers tx_*]] {
+    set clock_net [[$register findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
       continue
     }
-    set dangling [$output getNet]
-    foreach iterm [$driver getITerms] {
-      $iterm disconnect
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        dict set gates [[$iterm getInst] getName] [$iterm getInst]
+      }
     }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $dangling
-    incr removed
   }
-  puts "late gates raised one level: [llength $moves], tree buffers left without load and removed: $removed"
+  set detached {}
+  dict for {name gate} $gates {
+    set pin [$gate findITerm CLK]
+    lappend detached [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+  puts "port register clock gates detached: [llength $detached]"
+  return $detached
 }

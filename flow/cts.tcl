@@ -41,6 +41,7 @@ set_case_analysis 0 [get_ports scan_en]
 # gate drives its cluster directly, so no subtree hangs below it.
 source flow/macro_clocks.tcl
 set detached [detach_macro_clocks]
+set port_gates [detach_port_gates]
 
 set root_nets {}
 foreach mux {u_core_clock_mux u_ts_clock_mux u_ring_clock_mux} {
@@ -61,6 +62,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 hang_macro_clocks $detached $::env(MACRO_CLOCK_EARLY_PS)
+hang_macro_clocks $port_gates $::env(PORT_GATE_EARLY_PS)
 
 # ------------------------------------------------------------------------------
 # ts and ring trees balanced to the core tree
@@ -103,4 +105,17 @@ foreach corner {slow fast} {
     set line [format "mean arrival %-8s %-5s %6.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
     tee -file $timing_report -append [list puts $line]
   }
+}
+set core_mean [mean_clock_arrival core_clk slow]
+foreach pattern {rx_* tx_*} {
+  set arrivals {}
+  foreach register [port_registers $pattern] {
+    set arrival [late_arrival "[$register getName]/CLK"]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set line [format "port registers %-5s slow  %4d, %6.1f to %6.1f ps against the mean %6.1f ps" $pattern \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $core_mean]
+  tee -file $timing_report -append [list puts $line]
 }
