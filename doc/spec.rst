@@ -739,18 +739,21 @@ Signals are routed on M1 to M7.
 The core tree has about 17,000 sinks and is built for at most 350 ps of
 insertion and 80 ps of skew at every corner, with clock wires on M5 and M6.
 An RVT tree with the root mux and clock gates would reach about 480 ps at SS,
-so the mux wrapper uses SLVT cells, every clock gate is an ICGx2 in SLVT, the
+so the mux wrapper uses SLVT cells, every clock gate is an ICGx3 in SLVT, the
 tree buffers are SLVT (BUFx8 to BUFx24), and flip-flops stay LVT. The SLVT
 share of cells (at most 35%) is counted with the tree in it.
 
 Yosys gives one clock gate to each enable, and some gates drive over 2,000
-flip-flops. Each gate is cloned once for every cluster of at most 24 of its
-sinks and placed at the cluster's centre, and the trees are built from the
-three root muxes only, so every gate sits at a leaf and drives its cluster
-directly. The SRAM and regfile clock pins (or the wrapper's gate ahead of an
-SRAM) are taken off before the tree is built and connected afterwards to the
-tree net that reaches them about 40 ps ahead of the registers, to reduce hold
-buffers at their 50 ps input hold. The ts and ring trees get buffers at their
+flip-flops. Each gate is cloned once for every cluster of at most 16 of its
+sinks within 20 um (width plus height) and placed at the cluster's centre,
+and the trees are built from the three root muxes only, so every gate sits at
+a leaf and drives its cluster directly. The SRAM and regfile clock pins (or
+the wrapper's gate ahead of an SRAM) are taken off before the tree is built
+and connected afterwards to the tree net that reaches them about 40 ps ahead
+of the registers, to reduce hold buffers at their 50 ps input hold. The gates
+of the rx and tx port registers are hung in the same way, one gate delay
+ahead of the registers' mean, because port registers must be clocked within
+50 ps of it and a gate at a leaf adds about 40 ps at SS. The ts and ring trees get buffers at their
 roots until their mean arrival at SS is within 15 ps of the core tree's, so
 that the 4:1 crossing and the shift mode, in which all three trees hang from
 scan_clk, need few hold buffers.
