@@ -750,10 +750,7 @@ and the trees are built from the three root muxes only, so every gate sits at
 a leaf and drives its cluster directly. The SRAM and regfile clock pins (or
 the wrapper's gate ahead of an SRAM) are taken off before the tree is built
 and connected afterwards to the tree net that reaches them about 40 ps ahead
-of the registers, to reduce hold buffers at their 50 ps input hold. The gates
-of the rx and tx port registers are hung in the same way, one gate delay
-ahead of the registers' mean, because port registers must be clocked within
-50 ps of it and a gate at a leaf adds about 40 ps at SS. The ts and ring trees get buffers at their
+of the registers, to reduce hold buffers at their 50 ps input hold. The ts and ring trees get buffers at their
 roots until their mean arrival at SS is within 15 ps of the core tree's, so
 that the 4:1 crossing and the shift mode, in which all three trees hang from
 scan_clk, need few hold buffers.

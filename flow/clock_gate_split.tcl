@@ -111,17 +111,10 @@ foreach gate $gates {
 puts "clock gates: [llength $gates], clones added: $clones, at most $limit sinks within $::env(CLOCK_GATE_DIAMETER) um each"
 
 # ------------------------------------------------------------------------------
-# Gates of the port registers
+# Port registers
 # ------------------------------------------------------------------------------
-# The tree builder balances each gate's clock pin with the free registers, so
-# the registers behind a gate arrive one gate delay late. In r14 the tx_data
-# registers behind one enable arrived 30 to 44 ps after the mean at SS, and
-# 67 ps after it once routed, against 50 ps for registers on port paths.
-# Moving those gates one tree level up put them on long upper nets and made
-# the latest register 49 ps later still, so the gates of the port registers
-# (found through buffers and the inverter behind a scan flip-flop's QN) are
-# taken off before the tree is built and hung on it afterwards, as the SRAM
-# clocks are.
+# Registers on the rx and tx port paths, found through buffers and the
+# inverter behind a scan flip-flop's QN, for the tree report
 proc port_registers {pattern} {
   set registers [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -151,27 +144,4 @@ proc port_registers {pattern} {
     }
   }
   return [dict values $registers]
-}
-
-proc detach_port_gates {} {
-  set gates [dict create]
-  foreach register [concat [port_registers rx_*] [port_registers tx_*]] {
-    set clock_net [[$register findITerm CLK] getNet]
-    if {$clock_net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        dict set gates [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-  set detached {}
-  dict for {name gate} $gates {
-    set pin [$gate findITerm CLK]
-    lappend detached [list $pin [[$pin getNet] getName]]
-    $pin disconnect
-  }
-  puts "port register clock gates detached: [llength $detached]"
-  return $detached
 }

@@ -124,9 +124,6 @@ export CLOCK_BALANCE_BUFFER = BUFx8_ASAP7_75t_SL
 export CLOCK_BALANCE_PS     = 15
 export MACRO_CLOCK_EARLY_PS = 40
 export MACRO_GATE_DELAY_PS  = 25
-# The gates of port registers are hung this much earlier again, for their
-# own gate delay of about 40 ps at SS.
-export PORT_GATE_EARLY_PS   = 15
 
 # ------------------------------------------------------------------------------
 # Hold repair

@@ -41,7 +41,6 @@ set_case_analysis 0 [get_ports scan_en]
 # gate drives its cluster directly, so no subtree hangs below it.
 source flow/macro_clocks.tcl
 set detached [detach_macro_clocks]
-set port_gates [detach_port_gates]
 
 set root_nets {}
 foreach mux {u_core_clock_mux u_ts_clock_mux u_ring_clock_mux} {
@@ -62,7 +61,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 hang_macro_clocks $detached $::env(MACRO_CLOCK_EARLY_PS)
-hang_macro_clocks $port_gates $::env(PORT_GATE_EARLY_PS)
 
 # ------------------------------------------------------------------------------
 # ts and ring trees balanced to the core tree
