@@ -733,6 +733,12 @@ both, so that copies abut PCS blocks with straight wires. North and south pins
 are on M5 and M7. The scan pins sit on the south edge outside the ring row.
 Signals are routed on M1 to M7.
 
+Over the ring banks M6 is the only horizontal layer, since the bank
+obstructions reach M4. Global placement therefore holds the ring channels to
+30% and the field east of bank 7 to 45% of cell density, so that the read
+window and its select logic lie above the row and the bank data rises
+through the channels before it turns east.
+
 13.2 Clock trees
 ----------------
 
@@ -745,15 +751,15 @@ share of cells (at most 35%) is counted with the tree in it.
 
 Yosys gives one clock gate to each enable, and some gates drive over 2,000
 flip-flops. Each gate is cloned once for every cluster of at most 16 of its
-sinks within 20 um (width plus height) and placed at the cluster's centre,
-and the trees are built from the three root muxes only, so every gate sits at
-a leaf and drives its cluster directly. The SRAM and regfile clock pins (or
-the wrapper's gate ahead of an SRAM) are taken off before the tree is built
-and connected afterwards to the tree net that reaches them about 40 ps ahead
-of the registers, to reduce hold buffers at their 50 ps input hold. The ts and ring trees get buffers at their
-roots until their mean arrival at SS is within 15 ps of the core tree's, so
-that the 4:1 crossing and the shift mode, in which all three trees hang from
-scan_clk, need few hold buffers.
+sinks within 20 um (width plus height) and placed at the cluster's centre, and
+the trees are built from the three root muxes only, so every gate sits at a
+leaf and drives its cluster directly. The SRAM and regfile clock pins (or the
+wrapper's gate ahead of an SRAM) are taken off before the tree is built and
+connected afterwards to the tree net that reaches them about 40 ps ahead of the
+registers, to reduce hold buffers at their 50 ps input hold. The ts and ring
+trees get buffers at their roots until their mean arrival at SS is within 15 ps
+of the core tree's, so that the 4:1 crossing and the shift mode, in which all
+three trees hang from scan_clk, need few hold buffers.
 
 13.3 Power grid
 ---------------

@@ -111,7 +111,9 @@ a closing `N passed, N failed`.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages to placement, each saved under `build/cowra_llr/` and redone when its inputs' content changes |
 | `make cts` | Clock trees, setup repair, and hold repair in five passes by cause |
-| `make route`, `make final` | Global and detailed routing; fill, final database, netlist, SPEF and GDS |
+| `make route` | Global routing with setup repair, and detailed routing |
+| `make eco` | Hold repair on the routed database in five passes by cause, on its extracted parasitics, and routing of the new buffers' nets |
+| `make final` | Fill, final database, netlist, SPEF and GDS |
 | `make views` | Hand-off Liberty (one corner a session), LEF, SPEF, netlist, SDC and GDS under `build/cowra_llr/views/` |
 | `make signoff` | Rebuilds every result, runs the full `signoff run` and the project's own checks; fails unless all pass |
 | `make check-final` | The project's own checks of the final design: clock skew and insertion at SS, TT and FF, SLVT share, hold-buffer table, scan shift, four-state reset, chains and utilization |
