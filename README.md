@@ -38,24 +38,26 @@ constrained and exceptions. It failed these:
 | faults | late_clock_pin not judged | the clock check fails on the clean design |
 | record | no row in `runs/signoff.csv` | first run; recorded from r13 since |
 
-The RTL and flow of this commit answer the setup part of the first row, the
-second row and the fifth, and the grid now repeats M8 every 12.5 um a net
-so that every bump covers a strap of its net (not yet measured). Hold repair
-on routed parasitics, the clock tree, the drop on VDD at the regfiles and the
-clock fault are still open.
-The ring bank write data now has a bank input register (the NAK turnaround
-is 11 cycles, spec 8.1), synthesis maps register arrays to flip-flops with
-the RTL's names (the `rtl` check then passes on the synthesized netlist), and
-placement and the tree stage leave 20% margin under the slew and load
-limits. Run r14 takes the frozen RTL through global routing, where setup is
--4.3 ps at SS after repair (7 endpoints), against -325.3 ps at the same stage
-of r13. Its hold at FF there is -199.6 ps on 745 endpoints, because clock
-gate clones of 24 sinks were spread over up to 110 um and their unbuffered
-leaf nets reach 669 ps of slew. The tree stage of this commit also bounds
-each clone to 20 um; that has run once on the r14 placement, not yet through
-routing. r14 was synthesized before the naming change, and its detailed
-route had 491 violations left after twelve iterations when its run was
-ended, so it has no final database.
+Since r13 the RTL has the bank input register (the NAK turnaround is 11
+cycles, spec 8.1), synthesis maps register arrays to flip-flops with the
+RTL's names, placement and the tree stage leave 20% margin under the slew
+and load limits, and setup is repaired after global routing. Run r14 took
+the frozen RTL through global routing (-4.3 ps at SS after repair), but its
+global route overflowed 928 over banks 6 and 7, where only M6 runs
+horizontally, and its detailed route was ended at 491 violations. Global
+placement now holds the ring channels to 30% and the field east of bank 7
+to 45% of cell density, and in run r15 the overflow fell to 169 with no hot
+spot over the row (`runs/r15_ring_density.rst`). Clock gate clones are
+bounded to 16 sinks within 20 um and are ICGx3 cells, and the worst hold at
+FF after global routing rose from -199.6 ps (r14) to -57.3 ps (r15). In r15 the gates of
+the port registers were also hung early on the tree, which made their
+enables miss setup by 108.6 ps, so that was taken out again. Hold is now
+repaired a second time on the routed database (`make eco`, five passes by
+cause on extracted parasitics, then a route of the new buffers' nets),
+which routed clean in 30 minutes when tried on the r13 database. The grid
+repeats M8 every 12.5 um a net (not yet measured by a sign-off run). The
+clock tree's skew and insertion delay, the port skew and the drop on VDD at
+the north macros are still open.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet.
@@ -65,7 +67,7 @@ below. A dash means that no run has measured it yet.
 | Setup at SS, core_clk, routed | 0 ps | -530.4 ps, -192.7 ns TNS, 2,123 endpoints (sign-off) | r13 |
 | Setup at TT and FF, core_clk, routed | 0 ps | -204.6 ps (93 endpoints) at TT, -64.3 ps (4) at FF (sign-off) | r13 |
 | Setup at SS, core_clk, after global routing | 0 ps | -4.3 ps, 7 endpoints after repair (-224.6 ps, 648, before), with the bank input register | r14 |
-| Hold at FF, core_clk, after global routing | 0 ps | -199.6 ps, 745 endpoints, late leaf clocks of spread clock gate clones | r14 |
+| Hold at FF, core_clk, after global routing | 0 ps | -57.3 ps, 466 endpoints, before the hold passes after routing (-199.6 ps in r14) | r15 |
 | Hold at FF, func and shift, routed | 0 ps | -42.9 ps (289 endpoints) func, -42.9 ps (322) shift (sign-off) | r13 |
 | Hold at SS and TT, routed | 0 ps | SS -21.8 ps (52), TT -32.6 ps (98) func (sign-off) | r13 |
 | Hold buffers | 10% of standard-cell area | 3.02% (5,146 cells, 525.1 um2), table by cause in `runs/r13_routed_pass.rst` | r13 |
