@@ -27,12 +27,12 @@ puts "clock gates moved to $::env(CLOCK_GATE_TREE_CELL): $swapped"
 source flow/clock_gate_split.tcl
 detailed_placement
 
-# The enables and scan_en now reach every clone. scan_en is under case
-# analysis, which the repair skips, so it is lifted for the repair only.
+# The enables and scan_en now reach every clone. The test inputs are under
+# case analysis, which the repair skips, so it is lifted for the repair only.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ------------------------------------------------------------------------------
 # Trees

@@ -6,6 +6,7 @@
 # their wires, which makes their hold slack look worse, never better.
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/eco_cells.tcl
 source flow/hold_causes.tcl
 set ::clock_tree_built 1
 set cause $::env(HOLD_CAUSE)
@@ -30,36 +31,14 @@ set timing_report $::env(STAGE_DIR)/$::env(ECO_OUTPUT)_timing.txt
 tee -file $timing_report {report_clock_slack fast min}
 tee -file $timing_report -append {report_clock_slack slow min}
 
-# Routed cells are locked, so that only the new buffers are legalized.
-set block  [ord::get_db_block]
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set before [cell_masters]
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 
 # Buffers of this pass are named hold_CAUSE_route_N, after those of the
 # passes before routing.
-set count 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    $inst rename "hold_${cause}_route_[incr count]"
-  }
-}
-puts "hold pass $cause after routing: $count cells"
-
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_repair $before "hold_${cause}_route" $::env(STAGE_DIR)/$::env(ECO_OUTPUT)_resized.txt
 write_db $::env(STAGE_DIR)/$::env(ECO_OUTPUT).odb
 
 tee -file $timing_report -append {report_clock_slack fast min}

@@ -13,14 +13,26 @@ set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_
 # ------------------------------------------------------------------------------
 # Nets of the new buffers
 # ------------------------------------------------------------------------------
-# Each net on a hold buffer of the routed passes loses its wires, and its
+# Each net on a cell of the repairs after routing loses its wires, and its
 # pins are connected again so that the incremental global route sees it.
 set block [ord::get_db_block]
-set nets  [dict create]
+set insts {}
 foreach inst [$block getInsts] {
-  if {![regexp {^hold_[a-z]+_route_\d+$} [$inst getName]]} {
-    continue
+  if {[regexp {^(hold_[a-z]+|repair)_route_\d+$} [$inst getName]]} {
+    lappend insts $inst
   }
+}
+foreach list_file [glob -nocomplain $::env(STAGE_DIR)/5_3_eco_*_resized.txt] {
+  set file [open $list_file]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name ne ""} {
+      lappend insts [$block findInst $name]
+    }
+  }
+  close $file
+}
+set nets [dict create]
+foreach inst $insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

@@ -181,11 +181,12 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha
 # ------------------------------------------------------------------------------
 # Hold repair on the routed database
 # ------------------------------------------------------------------------------
-# The parasitics are extracted once, then one pass a cause runs in a session
-# of its own as before routing, and the new buffers are routed last.
-ECO_STAGES = 5_3_extract $(foreach cause,$(HOLD_CAUSES),5_3_eco_$(cause))
+# The parasitics are extracted once. Slew and load are repaired first, then
+# one hold pass a cause runs in a session of its own as before routing, and
+# the new cells' nets are routed last.
+ECO_STAGES = 5_3_eco_design $(foreach cause,$(HOLD_CAUSES),5_3_eco_$(cause))
 ECO_LAST   = 5_3_eco_$(lastword $(HOLD_CAUSES))
-ECO_INPUTS = flow/setup.tcl flow/reports.tcl flow/hold_causes.tcl flow/eco_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ECO_INPUTS = flow/setup.tcl flow/reports.tcl flow/hold_causes.tcl flow/eco_cells.tcl flow/eco_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD_DIR)/5_3_extract.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/eco_extract.tcl,$(DRT_VARS))
@@ -193,6 +194,12 @@ $(BUILD_DIR)/5_3_extract.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 $(BUILD_DIR)/5_3_extract.odb: $(BUILD_DIR)/5_3_extract.sha
 	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_extract.log flow/eco_extract.tcl
 	cp $(BUILD_DIR)/5_2_route.odb $@
+
+$(BUILD_DIR)/5_3_eco_design.sha: $(BUILD_DIR)/5_3_extract.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_3_extract.odb flow/setup.tcl flow/reports.tcl flow/eco_cells.tcl flow/eco_design.tcl $(FUNC_SDC),$(DRT_VARS))
+
+$(BUILD_DIR)/5_3_eco_design.odb: $(BUILD_DIR)/5_3_eco_design.sha
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_eco_design.log flow/eco_design.tcl
 
 define eco_pass
 $(BUILD_DIR)/5_3_eco_$(1).sha: $(BUILD_DIR)/$(2).odb FORCE

@@ -39,8 +39,11 @@ tee -file $timing_report -append {report_failing_units core_clk slow}
 if {$::env(GRT_SETUP_REPAIR)} {
   # Long nets that leave the placement estimate first get their slew and
   # load repaired, which alone took the first routed pass from -400 ps to
-  # -245 ps.
+  # -245 ps. The test inputs' case analysis is lifted as in the earlier
+  # repairs.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -max_utilization $::env(MAX_UTILIZATION)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_design.rpt

@@ -15,13 +15,13 @@ source flow/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
-# The repair skips nets under case analysis, and scan_en reaches every scan
-# flop and clock gate. Its case analysis is lifted for the repair only, so
-# that it gets a buffer tree like any other net.
+# The repair skips nets under case analysis. scan_en reaches every scan flop
+# and clock gate, and test_mode the root muxes, so their case analysis is
+# lifted for the repair only and they get buffer trees like any other net.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ------------------------------------------------------------------------------
 # Legal placement
