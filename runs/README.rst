@@ -29,6 +29,7 @@ r12   0e08ae3    placement          +1.0        0             -      -         -
 r13   0848df8    sign-off           -530.4      -192.7        -42.9  195       0     30,134         ``r13_routed_pass.rst``
 r14   dc84e2e    detailed route     -4.3        -0.009        -199.6 928       491   30,808         ``r14_bank_input_register.rst``
 r15   fc9f157    global route       -114.6      -9.2          -57.3  169       -     31,136         ``r15_ring_density.rst``
+r16   364bece    global route       -83.5       -4.97         -68.4  153       -     31,189         ``r16_port_gates_leaves.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -40,8 +41,8 @@ figures of r13 are those of the whole ``signoff run`` on its routed database
 router's count; the kit's deck passed too. For r14 the slack and hold are
 those after global routing and its repair, and the DRC column is the
 router's count after twelve iterations of a route that did not finish.
-The figures of r15 are those after global routing and its repair, with the
-design area from the same report.
+The figures of r15 and r16 are those after global routing and its repair,
+with the design area from the same report.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

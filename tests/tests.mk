@@ -39,14 +39,15 @@ model:
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
-# Every result is rebuilt from the committed files, then signoff and the
-# project's own checks run. The target fails unless signoff says SIGNOFF PASS
+# Every result is rebuilt from the committed files, then signoff runs and
+# writes its figures to runs/signoff.csv, and the project's own checks run.
+# The target fails unless signoff says SIGNOFF PASS
 # and every own check passes, and it runs them all before it fails.
 SIGNOFF_DIR ?= build/signoff/full
 signoff:
 	$(MAKE) final views power-sources
 	@status=0 ; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) > build/signoff_full.log 2>&1 ; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR) > build/signoff_full.log 2>&1 ; \
 	grep -E "^(PASS|FAIL|OPEN|N/A)|^SIGNOFF" build/signoff_full.log ; \
 	grep -q "^SIGNOFF PASS" build/signoff_full.log || status=1 ; \
 	$(MAKE) -k check-final || status=1 ; \
