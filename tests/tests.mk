@@ -41,8 +41,8 @@ model:
 # ------------------------------------------------------------------------------
 # Every result is rebuilt from the committed files, then signoff runs and
 # writes its figures to runs/signoff.csv, and the project's own checks run.
-# The target fails unless signoff says SIGNOFF PASS
-# and every own check passes, and it runs them all before it fails.
+# The target fails unless signoff says SIGNOFF PASS and every own check
+# passes, and it runs them all before it fails.
 SIGNOFF_DIR ?= build/signoff/full
 signoff:
 	$(MAKE) final views power-sources
