@@ -7,6 +7,9 @@
 # ------------------------------------------------------------------------------
 export DESIGN_NAME          = cowra_llr
 export PLATFORM             = asap7
+# The machine image sets FLOW_HOME, and the default below is where it puts
+# OpenROAD-flow-scripts when a shell starts without it.
+export FLOW_HOME           ?= /opt/orfs/flow
 export PLATFORM_DIR         = $(FLOW_HOME)/platforms/asap7
 export MACRO_MASTERS        = fakeram_256x128 fakeram7_256x34 fakeregfile_128x64
 export UNITS                = u_rx_decoder u_frame_generator u_replay_ring u_tx_arbiter \
