@@ -800,6 +800,7 @@ I/O, macro pins, the core and ts crossing, skew within one tree, and scan
 shift (in the shift SDC). Each pass names its buffers hold_CAUSE_N, and the
 hold-buffer table is read from those names in the routed design. The same
 passes run again on the routed database, on its extracted parasitics, and
-name their buffers hold_CAUSE_route_N. Only the nets of those buffers are
-routed again.
+name their buffers hold_CAUSE_route_N. Ahead of them, slew, load and setup
+are repaired there too, with new cells named repair_route_N and no buffer
+removed. Only the nets that these repairs changed are routed again.
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_design.tcl     Slew and load repair on the routed database
+# eco_design.tcl     Slew, load and setup repair on the routed database
 # ==============================================================================
 source flow/setup.tcl
 source flow/reports.tcl
@@ -15,21 +15,33 @@ foreach corner {slow fast} {
 
 set timing_report $::env(STAGE_DIR)/5_3_eco_design_timing.txt
 tee -file $timing_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $timing_report -append {report_clock_slack slow}
+tee -file $timing_report -append {report_worst_paths core_clk slow 10}
+
+set masters [cell_masters]
+set pins    [net_pins]
 
 # ------------------------------------------------------------------------------
-# Repair
+# Slew and load
 # ------------------------------------------------------------------------------
 # The test inputs are under case analysis, which the repair skips, so it is
-# lifted for the repair only. test_mode reached the root muxes with 1,064 ps
-# of slew after global routing in r16.
-set before [cell_masters]
-
+# lifted for the repair only.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_utilization $::env(MAX_UTILIZATION)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-legalize_repair $before repair_route $::env(STAGE_DIR)/5_3_eco_design_resized.txt
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+# Nets that the repair creates have no extracted wires, so their delay reads
+# short. Buffers are not removed, since hold buffers are among them.
+repair_timing -verbose -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+  -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal
+
+legalize_repair $masters $pins repair_route $::env(STAGE_DIR)/5_3_eco_design_nets.txt
 write_db $::env(STAGE_DIR)/5_3_eco_design.odb
 
 tee -file $timing_report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $timing_report -append {report_clock_slack slow}
+tee -file $timing_report -append {report_clock_slack fast min}
+tee -file $timing_report -append {report_worst_paths core_clk slow 10}

@@ -31,14 +31,15 @@ set timing_report $::env(STAGE_DIR)/$::env(ECO_OUTPUT)_timing.txt
 tee -file $timing_report {report_clock_slack fast min}
 tee -file $timing_report -append {report_clock_slack slow min}
 
-set before [cell_masters]
+set masters [cell_masters]
+set pins    [net_pins]
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 
 # Buffers of this pass are named hold_CAUSE_route_N, after those of the
 # passes before routing.
-legalize_repair $before "hold_${cause}_route" $::env(STAGE_DIR)/$::env(ECO_OUTPUT)_resized.txt
+legalize_repair $masters $pins "hold_${cause}_route" $::env(STAGE_DIR)/$::env(ECO_OUTPUT)_nets.txt
 write_db $::env(STAGE_DIR)/$::env(ECO_OUTPUT).odb
 
 tee -file $timing_report -append {report_clock_slack fast min}

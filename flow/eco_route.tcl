@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_route.tcl     Routing of the hold buffers added after routing
+# eco_route.tcl     Routing of the nets changed after routing
 # ==============================================================================
 source flow/setup.tcl
 read_db $::env(STAGE_DIR)/$::env(ECO_INPUT).odb
@@ -11,34 +11,21 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT_UPPER)
 
 # ------------------------------------------------------------------------------
-# Nets of the new buffers
+# Nets of the repairs
 # ------------------------------------------------------------------------------
-# Each net on a cell of the repairs after routing loses its wires, and its
-# pins are connected again so that the incremental global route sees it.
+# Each net that a repair after routing changed loses its wires, and its pins
+# are connected again so that the incremental global route sees it.
 set block [ord::get_db_block]
-set insts {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(hold_[a-z]+|repair)_route_\d+$} [$inst getName]]} {
-    lappend insts $inst
-  }
-}
-foreach list_file [glob -nocomplain $::env(STAGE_DIR)/5_3_eco_*_resized.txt] {
-  set file [open $list_file]
+set nets  [dict create]
+foreach stage $::env(ECO_STAGES) {
+  set file [open $::env(STAGE_DIR)/${stage}_nets.txt]
   foreach name [split [string trim [read $file]] "\n"] {
-    if {$name ne ""} {
-      lappend insts [$block findInst $name]
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
     }
   }
   close $file
-}
-set nets [dict create]
-foreach inst $insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
-    }
-  }
 }
 puts "nets to route again: [dict size $nets]"
 

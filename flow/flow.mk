@@ -181,9 +181,9 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha
 # ------------------------------------------------------------------------------
 # Hold repair on the routed database
 # ------------------------------------------------------------------------------
-# The parasitics are extracted once. Slew and load are repaired first, then
-# one hold pass a cause runs in a session of its own as before routing, and
-# the new cells' nets are routed last.
+# The parasitics are extracted once. Slew, load and setup are repaired first,
+# then one hold pass a cause runs in a session of its own as before routing.
+# Each stage lists the nets that it changed, and those are routed last.
 ECO_STAGES = 5_3_eco_design $(foreach cause,$(HOLD_CAUSES),5_3_eco_$(cause))
 ECO_LAST   = 5_3_eco_$(lastword $(HOLD_CAUSES))
 ECO_INPUTS = flow/setup.tcl flow/reports.tcl flow/hold_causes.tcl flow/eco_cells.tcl flow/eco_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -215,7 +215,7 @@ $(BUILD_DIR)/5_4_eco_route.sha: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
 	$(call stamp,$(BUILD_DIR)/$(ECO_LAST).odb flow/setup.tcl flow/eco_route.tcl,$(DRT_VARS))
 
 $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_4_eco_route.sha
-	LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) ECO_INPUT=$(ECO_LAST) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
+	LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) ECO_INPUT=$(ECO_LAST) ECO_STAGES="$(ECO_STAGES)" STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
 	  -log $(BUILD_DIR)/logs/5_4_eco_route.log flow/eco_route.tcl
 
 # ------------------------------------------------------------------------------

@@ -114,7 +114,7 @@ a closing `N passed, N failed`.
 | `make synth`, `make floorplan`, `make place` | Flow stages to placement, each saved under `build/cowra_llr/` and redone when its inputs' content changes |
 | `make cts` | Clock trees, setup repair, and hold repair in five passes by cause |
 | `make route` | Global routing with setup repair, and detailed routing |
-| `make eco` | Hold repair on the routed database in five passes by cause, on its extracted parasitics, and routing of the new buffers' nets |
+| `make eco` | Slew, load and setup repair, then hold repair in five passes by cause, on the routed database's extracted parasitics, and routing of the changed nets |
 | `make final` | Fill, final database, netlist, SPEF and GDS |
 | `make views` | Hand-off Liberty (one corner a session), LEF, SPEF, netlist, SDC and GDS under `build/cowra_llr/views/` |
 | `make signoff` | Rebuilds every result, runs the full `signoff run` and the project's own checks; fails unless all pass |
