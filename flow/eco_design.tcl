@@ -34,9 +34,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Setup
 # ------------------------------------------------------------------------------
 # Nets that the repair creates have no extracted wires, so their delay reads
-# short. Buffers are not removed, since hold buffers are among them.
+# short. Buffers are not removed, since hold buffers are among them. The
+# repair after global routing of r17 stalled at -96.8 ps from its 400th
+# iteration to past its 1,600th, at about a second each, so this one is cut
+# at 600.
 repair_timing -verbose -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-  -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal
+  -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal -max_iterations 600
 
 legalize_repair $masters $pins repair_route $::env(STAGE_DIR)/5_3_eco_design_nets.txt
 write_db $::env(STAGE_DIR)/5_3_eco_design.odb
