@@ -35,11 +35,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # ------------------------------------------------------------------------------
 # Nets that the repair creates have no extracted wires, so their delay reads
 # short. Buffers are not removed, since hold buffers are among them. The
-# repair after global routing of r17 stalled at -96.8 ps from its 400th
-# iteration to past its 1,600th, at about a second each, so this one is cut
-# at 600.
+# repair after global routing of r17 took 4,287 iterations in about an hour,
+# held near -96 ps from the 800th while the endpoints' total went from
+# -33.1 ns to -5.7 ns. This one is cut at 1,500 to bound the stage's time.
 repair_timing -verbose -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-  -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal -max_iterations 600
+  -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal -max_iterations 1500
 
 legalize_repair $masters $pins repair_route $::env(STAGE_DIR)/5_3_eco_design_nets.txt
 write_db $::env(STAGE_DIR)/5_3_eco_design.odb
