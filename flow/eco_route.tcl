@@ -27,6 +27,19 @@ foreach stage $::env(ECO_STAGES) {
   }
   close $file
 }
+
+# Pins that an earlier try could not reach
+if {[file exists $::env(ECO_ROUTE_PINS)]} {
+  set file [open $::env(ECO_ROUTE_PINS)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set slash [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set net   [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    dict set nets [$net getName] $net
+    puts "net [$net getName] of pin $name routed again"
+  }
+  close $file
+}
 puts "nets to route again: [dict size $nets]"
 
 global_route -start_incremental
