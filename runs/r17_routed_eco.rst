@@ -96,5 +96,5 @@ The first route of those nets stopped in its third iteration:
 No repair had changed that flip-flop or its neighbours within 2 um, and its
 scan enable net (``net7819``) was not among the changed nets. The ECO route
 now reads such pins from its log, adds their nets to the list and tries
-again, up to three times (commit ``236705e``). The second try routed
+again, up to three times (commit ``236705e``). The second try was given
 5,259 nets.
