@@ -96,5 +96,8 @@ The first route of those nets stopped in its third iteration:
 No repair had changed that flip-flop or its neighbours within 2 um, and its
 scan enable net (``net7819``) was not among the changed nets. The ECO route
 now reads such pins from its log, adds their nets to the list and tries
-again, up to three times (commit ``236705e``). The second try was given
-5,259 nets.
+again, up to three times (commit ``236705e``). The second try routed the
+5,259 nets with no violation in nine iterations (15,685, 1,909, 1,247,
+154, 86, 32, 31, 31, 0) in 48.6 minutes, with a peak of 43.9 GB and no
+antenna violation. It was run by hand as the recipe's second try, with the
+pin of the first try's log in its list.
