@@ -30,6 +30,7 @@ r13   0848df8    sign-off           -530.4      -192.7        -42.9  195       0
 r14   dc84e2e    detailed route     -4.3        -0.009        -199.6 928       491   30,808         ``r14_bank_input_register.rst``
 r15   fc9f157    global route       -114.6      -9.2          -57.3  169       -     31,136         ``r15_ring_density.rst``
 r16   364bece    global route       -83.5       -4.97         -68.4  153       -     31,189         ``r16_port_gates_leaves.rst``
+r17   84b408d    sign-off           -151.8      -11.54        -43.0  208       0     31,418         ``r17_routed_eco.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -42,7 +43,10 @@ router's count; the kit's deck passed too. For r14 the slack and hold are
 those after global routing and its repair, and the DRC column is the
 router's count after twelve iterations of a route that did not finish.
 The figures of r15 and r16 are those after global routing and its repair,
-with the design area from the same report.
+with the design area from the same report. Those of r17 are from the whole
+``signoff run`` on its final database (hold is the worst of both modes, at
+shift SS), with 2,453 nets of the repairs after routing left open, and its
+area is from the final report.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

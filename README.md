@@ -9,7 +9,7 @@ The chip top places eight copies.
 
 ![Layout](doc/layout.png)
 
-The picture shows the final database of run r13: the ring banks in four
+The picture shows the final database of run r17: the ring banks in four
 pairs along the south edge with their 24 um channels, the descriptor and
 regfile macros at the north edge, flip-flops in blue, other cells in grey and
 the upper power straps in brown.
@@ -20,44 +20,35 @@ The design is **not signed off**. The RTL is frozen (section 13.1 of the
 specification), with the outline fixed at a core of 328.212 x 162.000 um
 inside a 2.16 um margin, a die of 332.532 x 166.320 um (55,306.7 um2).
 
-Run r13 is the first pass of the whole flow to GDS, and the first whole
-`signoff run` on the routed design, both made on the RTL of commit
-`0848df8` with the flow of commits `f4ed102` and `e21ff2a` (global routing
-without its repair, see `runs/r13_routed_pass.rst`). Sign-off passed 23
-checks, among them bench, coverage, mutants, gatesim, equiv, structure,
-crossings, placement, macros, grid, routing, drc, lvs, power, sdc,
-constrained and exceptions. It failed these:
+Run r17 is the latest pass of the whole flow to GDS, and the first in
+which `make signoff` ran whole: `make final` from synthesis with the flow of
+commit `84b408d`, on 8 threads, then the hand-off views, the bump feed
+points, the whole `signoff run` and the project's own checks
+(`runs/r17_routed_eco.rst`). Sign-off passed lock, size, structure,
+placement, bench, grid, design, coverage, crossings, equiv, rtl, corners,
+gatesim, power, macros, mutants, drc, ir, sdc, constrained, exceptions and
+goals. It failed these:
 
-| Check | Figure (r13) | Cause |
+| Check | Figure (r17) | Cause |
 |---|---|---|
-| slack | setup at SS -530.4 ps, 2,123 endpoints; hold at FF -42.9 ps (289), SS -21.8 ps (52), TT -32.6 ps (98), the same in shift | ring bank write data in one cycle with the byte shift; no hold repair on routed parasitics |
-| electrical | 4,625 pins over the slew limit at SS, 40 over the load limit | the same nets, with no repair after global routing |
-| clocks | core_clk port skew 67 ps at SS (limit 50), clock slew 161 ps at TT (limit 60) | late tree end at the tx registers, large leaf clusters |
-| ir | 3.33% on VDD, 4.80% on VSS (limit 3%) | VSS bumps 12.5 um from the nearest VSS M8 strap; 2.80% on VSS with the feed points moved onto the straps |
-| rtl | 3,408 registers not proved | synthesis regrouped unpacked arrays, so names paired wrongly |
-| faults | late_clock_pin not judged | the clock check fails on the clean design |
-| record | no row in `runs/signoff.csv` | first run; recorded from r13 since |
+| slack | setup at SS -151.8 ps, 365 endpoints, -11.54 ns; hold func FF -28.7 ps (57), TT -13.3 ps (5); hold shift SS -43.0 ps (32), TT -42.2 ps (38), FF -42.1 ps (90) | `replay_running` reaches the tx gate enables through about twenty cells; the nets of the repairs after routing are unrouted, so the figures lack their wires |
+| lvs, routing | 2,453 of 126,728 nets open | the 2,453 nets that the repairs after routing created got neither guides nor wires: the incremental global route of the ECO session printed nothing and left them without guides, so the router skipped them |
+| parasitics | 2,453 nets with no parasitics at SS, TT and FF | the same nets |
+| electrical | slew over 0.32 ns on 106 pins at SS (worst 0.481 ns), 15 at TT, 8 at FF; 15 ports meet logic with no buffer | long nets in the ring channels, and new buffers whose nets are unrouted; the port finding has not been examined |
+| clocks | core_clk port skew 103.6 ps at SS (limit 50, tx_data registers at the late end); clock slew 89.7 ps at TT on 20 of 17,986 clock pins (limit 60) | the tree's late tail in the south-east corner |
+| ir, rtl | pass, but their pending rows still stand | the rows are to be removed (2.85% on VDD, 2.35% on VSS; every register proved or simulated) |
 
-Since r13 the RTL has the bank input register (the NAK turnaround is 11
-cycles, spec 8.1), synthesis maps register arrays to flip-flops with the
-RTL's names, placement and the tree stage leave 20% margin under the slew
-and load limits, and setup is repaired after global routing. Run r14 took
-the frozen RTL through global routing (-4.3 ps at SS after repair), but its
-global route overflowed 928 over banks 6 and 7, where only M6 runs
-horizontally, and its detailed route was ended at 491 violations. Global
-placement now holds the ring channels to 30% and the field east of bank 7
-to 45% of cell density, and in run r15 the overflow fell to 169 with no hot
-spot over the row (`runs/r15_ring_density.rst`). Clock gate clones are
-bounded to 16 sinks within 20 um and are ICGx3 cells, and the worst hold at
-FF after global routing rose from -199.6 ps (r14) to -57.3 ps (r15). In r15 the gates of
-the port registers were also hung early on the tree, which made their
-enables miss setup by 108.6 ps, so that was taken out again. Hold is now
-repaired a second time on the routed database (`make eco`, five passes by
-cause on extracted parasitics, then a route of the new buffers' nets),
-which routed clean in 30 minutes when tried on the r13 database. The grid
-repeats M8 every 12.5 um a net (not yet measured by a sign-off run). The
-clock tree's skew and insertion delay, the port skew and the drop on VDD at
-the north macros are still open.
+Since r13 the RTL has the bank input register, global placement holds the
+ring channels and the field east of bank 7 to lower cell density, clock
+gate clones are ICGx3 cells of at most 16 sinks within 20 um, every repair
+lifts the case analysis of both test inputs, and the routed database gets a
+repair of slew, load and setup and then the five hold passes by cause on
+its extracted parasitics (`make eco`). Against r13, setup at SS went from
+-530.4 ps to -151.8 ps, the clock-pin slew at TT from 161 ps on 2,822 pins
+to 89.7 ps on 20, and the static drop from 4.80% to 2.85%. The route of the
+nets changed after routing must be fixed before the next run, and the clock
+tree's skew and insertion delay, the port skew and the `replay_running`
+path are still open.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet.
