@@ -152,3 +152,35 @@ has been tried yet.
 The power on the workload was 95.1 mW (44.0 mW of it in the macros), the
 design had 124,920 placed cells in 18,654 um2 of standard cells, and the
 utilization was 59.1%.
+
+5. The project's own checks
+===========================
+
+``make -k check-final`` ran on the same final database, with its own
+extraction. The clock check failed at every corner, and the SLVT share and
+hold-buffer area passed:
+
+.. code-block:: text
+
+   core_clk  SS     flip-flops    17601     310.5     492.0     181.5
+   core_clk  TT     flip-flops    17601     240.3     405.0     164.7
+   core_clk  FF     flip-flops    17601     204.4     360.9     156.5
+   ts_clk    SS     flip-flops       83     327.3     337.7      10.3
+   MISS  core_clk SS insertion delay 476.6 ps at u_replay_ring.u_ring_bank6.u_macro/clk, allowed 350
+   SLVT CHECK PASS: 20.8% of 124920 cells, allowed 35%
+
+The latest flip-flops are the read window's bank registers beside bank 6,
+492.0 ps at SS against 442.8 ps in r13. The hold buffers of the final
+database, by the cause in their names, are listed below. They count the
+buffers of the passes before and after routing together.
+
+========= ====== ========= ===========================
+Cause     Count  Area um2  Share of standard-cell area
+========= ====== ========= ===========================
+io        675    68.89     0.37%
+macro     1,127  114.90    0.62%
+cross     25     2.55      0.01%
+local     4,195  428.14    2.30%
+scan      754    76.92     0.41%
+total     6,776  691.41    3.71%
+========= ====== ========= ===========================

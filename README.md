@@ -55,26 +55,24 @@ below. A dash means that no run has measured it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core_clk, routed | 0 ps | -530.4 ps, -192.7 ns TNS, 2,123 endpoints (sign-off) | r13 |
-| Setup at TT and FF, core_clk, routed | 0 ps | -204.6 ps (93 endpoints) at TT, -64.3 ps (4) at FF (sign-off) | r13 |
-| Setup at SS, core_clk, after global routing | 0 ps | -4.3 ps, 7 endpoints after repair (-224.6 ps, 648, before), with the bank input register | r14 |
-| Hold at FF, core_clk, after global routing | 0 ps | -57.3 ps, 466 endpoints, before the hold passes after routing (-199.6 ps in r14) | r15 |
-| Hold at FF, func and shift, routed | 0 ps | -42.9 ps (289 endpoints) func, -42.9 ps (322) shift (sign-off) | r13 |
-| Hold at SS and TT, routed | 0 ps | SS -21.8 ps (52), TT -32.6 ps (98) func (sign-off) | r13 |
-| Hold buffers | 10% of standard-cell area | 3.02% (5,146 cells, 525.1 um2), table by cause in `runs/r13_routed_pass.rst` | r13 |
+| Setup at SS, core_clk, routed | 0 ps | -151.8 ps, -11.54 ns TNS, 365 endpoints (sign-off, 2,453 nets open) | r17 |
+| Setup at TT and FF, core_clk, routed | 0 ps | 0.0 ps at TT, +70.1 ps at FF (sign-off) | r17 |
+| Hold at FF, func and shift, routed | 0 ps | -28.7 ps (57 endpoints) func, -42.1 ps (90) shift (sign-off) | r17 |
+| Hold at SS and TT, routed | 0 ps | SS +4.0 ps func, -43.0 ps (32) shift; TT -13.3 ps (5) func, -42.2 ps (38) shift (sign-off) | r17 |
+| Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `runs/r17_routed_eco.rst` | r17 |
 | NAK at west to first replayed word east | at most 12, equal on every replay | 11 min, 11 max | bench, workload |
 | Received frame end to ACK out, east idle | at most 9 | 6 | bench, ack_turnaround |
 | Throughput, tx shortfall (cycles - words - replays) | at most 0 | -14 (9,002 cycles, 14 replays) | bench, workload |
 | Throughput, rx shortfall (cycles - words) | at most 0 | -7 | bench, workload |
 | Replay starts in the workload | at least 8 | 14 | bench, workload |
-| Skew within core_clk and ts_clk | 80 ps | core_clk 134.2 ps at SS, 119.9 at TT, 113.5 at FF; ts_clk 10.2 ps at SS | r13 |
-| Insertion delay, core_clk and ts_clk | 350 ps | core_clk 442.8 ps at SS, 360.6 at TT, 318.9 at FF; ts_clk 332.2 ps at SS | r13 |
-| SLVT share of cells | 35% | 20.8% of 117,072 cells, clock tree included | r13 |
-| Static IR drop per rail | 3% | 3.33% VDD, 4.80% VSS (sign-off, TT, 21 bumps a rail) | r13 |
+| Skew within core_clk and ts_clk | 80 ps | core_clk 181.5 ps at SS, 164.7 at TT, 156.5 at FF; ts_clk 10.3 ps at SS | r17 |
+| Insertion delay, core_clk and ts_clk | 350 ps | core_clk 492.0 ps at SS, 405.0 at TT, 360.9 at FF; ts_clk 337.7 ps at SS | r17 |
+| SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 |
+| Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 |
 | Scan chains balanced | 16 chains within 10% | 1,073 to 1,074 flip-flops each; shift simulation passes | r13 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | signoff, frozen RTL |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | signoff, frozen RTL |
-| Routing DRC | none | 0 router violations, kit deck clean | r13 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | sign-off of r17 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of r17 |
+| Routing DRC | none | 0 router violations, kit deck clean; 2,453 nets open | r17 |
 | Cells | about 50,000 (ceiling 100,000) | 107,190 with TRIGGER_SLOTS = 8 | synthesis of this commit |
 
 The cell count at the first synthesis was 112,301 with `TRIGGER_SLOTS` at 16
@@ -122,10 +120,9 @@ The SDC files set no slew limit on clock paths (`set_max_transition
 judged by the clocks check of `signoff`.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files. In r13 the steps of `make signoff` were run one by one
-(`make final`, `make power-sources`, `signoff run` and `make -k check-final`);
-the target has not been run whole, and `make views` has not run on a routed
-design.
+committed files. In r17 `make signoff` ran whole, in a build folder where
+`make final` had just built every stage from synthesis, and `make views`
+wrote the hand-off views of the routed design there for the first time.
 
 ## Tools
 
