@@ -184,3 +184,9 @@ local     4,195  428.14    2.30%
 scan      754    76.92     0.41%
 total     6,776  691.41    3.71%
 ========= ====== ========= ===========================
+
+The scan shift simulation (4,528 shift cycles through 16 chains of 1,124
+flip-flops), the four-state reset simulation, the chain balance, the
+floorplan and the final layout checks passed. They read the netlist and the
+placement, so the open nets do not enter them. ``make signoff`` ended with
+an error, as it must while sign-off fails and the clock check misses.

@@ -69,7 +69,7 @@ below. A dash means that no run has measured it yet.
 | Insertion delay, core_clk and ts_clk | 350 ps | core_clk 492.0 ps at SS, 405.0 at TT, 360.9 at FF; ts_clk 337.7 ps at SS | r17 |
 | SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 |
 | Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 |
-| Scan chains balanced | 16 chains within 10% | 1,073 to 1,074 flip-flops each; shift simulation passes | r13 |
+| Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | sign-off of r17 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of r17 |
 | Routing DRC | none | 0 router violations, kit deck clean; 2,453 nets open | r17 |
