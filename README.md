@@ -25,9 +25,9 @@ which `make signoff` ran whole: `make final` from synthesis with the flow of
 commit `84b408d`, on 8 threads, then the hand-off views, the bump feed
 points, the whole `signoff run` and the project's own checks
 (`runs/r17_routed_eco.rst`). Sign-off passed lock, size, structure,
-placement, bench, grid, design, coverage, crossings, equiv, rtl, corners,
-gatesim, power, macros, mutants, drc, ir, sdc, constrained, exceptions and
-goals. It failed these:
+placement, bench, grid, design, coverage, crossings, equiv, corners,
+gatesim, power, macros, mutants, drc, sdc, constrained, exceptions and
+goals (20 checks). It failed these:
 
 | Check | Figure (r17) | Cause |
 |---|---|---|
@@ -35,8 +35,9 @@ goals. It failed these:
 | lvs, routing | 2,453 of 126,728 nets open | the 2,453 nets that the repairs after routing created got neither guides nor wires: the incremental global route of the ECO session printed nothing and left them without guides, so the router skipped them |
 | parasitics | 2,453 nets with no parasitics at SS, TT and FF | the same nets |
 | electrical | slew over 0.32 ns on 106 pins at SS (worst 0.481 ns), 15 at TT, 8 at FF; 15 ports meet logic with no buffer | long nets in the ring channels, and new buffers whose nets are unrouted; the port finding has not been examined |
-| clocks | core_clk port skew 103.6 ps at SS (limit 50, tx_data registers at the late end); clock slew 89.7 ps at TT on 20 of 17,986 clock pins (limit 60) | the tree's late tail in the south-east corner |
-| ir, rtl | pass, but their pending rows still stand | the rows are to be removed (2.85% on VDD, 2.35% on VSS; every register proved or simulated) |
+| clocks | core_clk port skew 103.6 ps at SS (limit 50, tx_data registers at the late end); clock slew 89.7 ps at TT on 20 of 17,986 clock pins (limit 60) | the tree's late tail, at the read window's bank registers beside bank 6 |
+| ir, rtl | 2.85% on VDD and 2.35% on VSS; every register matched, 290 of 56,627 compare points by 20,000 random cycles | both met their limits and failed only on their pending rows, which are now removed |
+| faults | late_clock_pin not judged | the clock check fails on the clean design |
 
 Since r13 the RTL has the bank input register, global placement holds the
 ring channels and the field east of bank 7 to lower cell density, clock
