@@ -13,8 +13,7 @@ set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_
 # ------------------------------------------------------------------------------
 # Nets of the repairs
 # ------------------------------------------------------------------------------
-# Each net that a repair after routing changed loses its wires, and its pins
-# are connected again so that the incremental global route sees it.
+# Each net that a repair after routing changed loses its wires.
 set block [ord::get_db_block]
 set nets  [dict create]
 foreach stage $::env(ECO_STAGES) {
@@ -42,18 +41,43 @@ if {[file exists $::env(ECO_ROUTE_PINS)]} {
 }
 puts "nets to route again: [dict size $nets]"
 
-global_route -start_incremental
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
-global_route -end_incremental -allow_congestion
+
+# ------------------------------------------------------------------------------
+# Guides of new nets
+# ------------------------------------------------------------------------------
+# A net made by a repair after routing has no guide, and global_route
+# -start_incremental in a session that has not routed globally routes
+# nothing. Those nets are routed globally on their own instead, and the
+# changed nets keep the guides of the full global route.
+proc unguided_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set names [unguided_nets]
+puts "nets without guides: [llength $names]"
+if {[llength $names] > 0} {
+  set_nets_to_route $names
+  global_route -allow_congestion -congestion_iterations 10
+}
+set left [llength [unguided_nets]]
+if {$left > 0} {
+  utl::error GRT 900 "$left nets still have no guide"
+}
 
 # ------------------------------------------------------------------------------
 # Detailed routing
