@@ -135,6 +135,9 @@ export MACRO_GATE_DELAY_PS  = 25
 # bars them with its *xp* pattern.
 export HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_MARGIN_PS       = 5
+# The passes after routing repair at the slow and fast corners only, and
+# hold at the typical corner missed by 13.3 ps in r17, so they keep more.
+export ECO_HOLD_MARGIN_PS   = 20
 export HOLD_BUFFER_PCT      = 20
 
 # ------------------------------------------------------------------------------

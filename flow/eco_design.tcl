@@ -9,6 +9,10 @@ load_stage $::env(STAGE_DIR)/5_3_extract.odb
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+# Nets that a repair makes or changes are estimated from placement, and the
+# others keep the routed parasitics. Without the estimate the new nets read
+# as bare pins.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(STAGE_DIR)/5_3_route.spef
 }
@@ -20,6 +24,69 @@ tee -file $timing_report -append {report_worst_paths core_clk slow 10}
 
 set masters [cell_masters]
 set pins    [net_pins]
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every data port must meet a buffer or inverter and nothing else, so that the
+# neighbour sees one small known load or driver. The repairs before routing
+# left single-bit controls and the scan outputs bare. Those get a buffer next
+# to the pin here, and the port keeps its net name.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+proc port_is_buffered {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    return 0
+  }
+  foreach iterm $iterms {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set block       [ord::get_db_block]
+set core        [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  if {[port_is_buffered $net]} {
+    continue
+  }
+
+  set inst [odb::dbInst_create $block $port_buffer "port_buffer_[incr count]"]
+  set side [odb::dbNet_create $block "port_net_$count"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $side
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $side
+  } else {
+    [$inst findITerm A] connect $side
+    [$inst findITerm Y] connect $net
+  }
+
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "port [$bterm getName]: buffer [$inst getName]"
+}
+puts "port buffers: $count"
 
 # ------------------------------------------------------------------------------
 # Slew and load

@@ -12,6 +12,10 @@ set ::clock_tree_built 1
 set cause $::env(HOLD_CAUSE)
 if {$cause eq "scan"} {
   load_stage $::env(STAGE_DIR)/$::env(ECO_INPUT).odb $::env(SHIFT_SDC)
+  # With SE held at 1 a clock gate passes no edge in OpenSTA, which leaves
+  # every gated register of shift mode untimed. scan_en is left free here,
+  # so that both the scan and the data inputs of the flops are repaired.
+  unset_case_analysis [get_ports scan_en]
 } else {
   load_stage $::env(STAGE_DIR)/$::env(ECO_INPUT).odb
 }
@@ -19,6 +23,10 @@ if {$cause eq "scan"} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
+# Nets that a repair makes or changes are estimated from placement, and the
+# others keep the routed parasitics. Without the estimate the new nets read
+# as bare pins.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(STAGE_DIR)/5_3_route.spef
 }
@@ -34,7 +42,7 @@ tee -file $timing_report -append {report_clock_slack slow min}
 set masters [cell_masters]
 set pins    [net_pins]
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 
 # Buffers of this pass are named hold_CAUSE_route_N, after those of the

@@ -186,6 +186,7 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha
 # Each stage lists the nets that it changed, and those are routed last.
 ECO_STAGES = 5_3_eco_design $(foreach cause,$(HOLD_CAUSES),5_3_eco_$(cause))
 ECO_LAST   = 5_3_eco_$(lastword $(HOLD_CAUSES))
+ECO_VARS   = $(DRT_VARS) ECO_HOLD_MARGIN_PS
 ECO_INPUTS = flow/setup.tcl flow/reports.tcl flow/hold_causes.tcl flow/eco_cells.tcl flow/eco_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD_DIR)/5_3_extract.sha: $(BUILD_DIR)/5_2_route.odb FORCE
@@ -203,7 +204,7 @@ $(BUILD_DIR)/5_3_eco_design.odb: $(BUILD_DIR)/5_3_eco_design.sha
 
 define eco_pass
 $(BUILD_DIR)/5_3_eco_$(1).sha: $(BUILD_DIR)/$(2).odb FORCE
-	$$(call stamp,$(BUILD_DIR)/$(2).odb $$(ECO_INPUTS),$$(DRT_VARS))
+	$$(call stamp,$(BUILD_DIR)/$(2).odb $$(ECO_INPUTS),$$(ECO_VARS))
 
 $(BUILD_DIR)/5_3_eco_$(1).odb: $(BUILD_DIR)/5_3_eco_$(1).sha
 	HOLD_CAUSE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=5_3_eco_$(1) STAGE_DIR=$(BUILD_DIR) \
