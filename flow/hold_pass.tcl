@@ -9,6 +9,10 @@ set ::clock_tree_built 1
 set cause $::env(HOLD_CAUSE)
 if {$cause eq "scan"} {
   load_stage $::env(STAGE_DIR)/$::env(HOLD_INPUT).odb $::env(SHIFT_SDC)
+  # With SE held at 1 a clock gate passes no edge in OpenSTA, which leaves
+  # every gated register of shift mode untimed. scan_en is left free here,
+  # so that both the scan and the data inputs of the flops are repaired.
+  unset_case_analysis [get_ports scan_en]
 } else {
   load_stage $::env(STAGE_DIR)/$::env(HOLD_INPUT).odb
 }
