@@ -49,34 +49,29 @@ dict for {name net} $nets {
 }
 
 # ------------------------------------------------------------------------------
-# Guides of new nets
+# Global route
 # ------------------------------------------------------------------------------
 # A net made by a repair after routing has no guide, and global_route
 # -start_incremental in a session that has not routed globally routes
-# nothing. Those nets are routed globally on their own instead, and the
-# changed nets keep the guides of the full global route.
-proc unguided_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[llength [$net getGuides]] == 0 && [$net getWire] eq "NULL"} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
+# nothing. Routed on their own, the 2,453 new nets of r17 got guides blind
+# to the other nets, and detailed routing was still at 1,610 violations in
+# its eighth iteration. The whole design is routed globally again instead,
+# which gives every net a guide that counts the others.
+pin_access
+global_route -congestion_iterations $::env(ROUTING_ITERATIONS) -allow_congestion \
+  -congestion_report_file $::env(STAGE_DIR)/5_4_eco_congestion.rpt
 
-set names [unguided_nets]
-puts "nets without guides: [llength $names]"
-if {[llength $names] > 0} {
-  set_nets_to_route $names
-  global_route -allow_congestion -congestion_iterations 10
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0 && [$net getWire] eq "NULL"} {
+    incr unguided
+  }
 }
-set left [llength [unguided_nets]]
-if {$left > 0} {
-  utl::error GRT 900 "$left nets still have no guide"
+if {$unguided > 0} {
+  utl::error GRT 900 "$unguided nets have no guide"
 }
 
 # ------------------------------------------------------------------------------
