@@ -31,6 +31,7 @@ r14   dc84e2e    detailed route     -4.3        -0.009        -199.6 928       4
 r15   fc9f157    global route       -114.6      -9.2          -57.3  169       -     31,136         ``r15_ring_density.rst``
 r16   364bece    global route       -83.5       -4.97         -68.4  153       -     31,189         ``r16_port_gates_leaves.rst``
 r17   84b408d    sign-off           -151.8      -11.54        -43.0  208       0     31,418         ``r17_routed_eco.rst``
+r18   30b96ff    sign-off           -203.3      -54.37        -19.8  -         0     31,418         ``r18_eco_route.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -46,7 +47,11 @@ The figures of r15 and r16 are those after global routing and its repair,
 with the design area from the same report. Those of r17 are from the whole
 ``signoff run`` on its final database (hold is the worst of both modes, at
 shift SS), with 2,453 nets of the repairs after routing left open, and its
-area is from the final report.
+area is from the final report. r18 redid only the route after the repairs
+of r17, with the flow of ``96f84c1`` and the ``eco_route.tcl`` of
+``30b96ff``. Its figures are those of the flow's final report on the
+extracted SPEF (setup at SS and hold at FF in the functional mode), with
+every net routed.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

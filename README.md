@@ -46,20 +46,40 @@ lifts the case analysis of both test inputs, and the routed database gets a
 repair of slew, load and setup and then the five hold passes by cause on
 its extracted parasitics (`make eco`). Against r13, setup at SS went from
 -530.4 ps to -151.8 ps, the clock-pin slew at TT from 161 ps on 2,822 pins
-to 89.7 ps on 20, and the static drop from 4.80% to 2.85%. The route of the
-nets changed after routing must be fixed before the next run, and the clock
-tree's skew and insertion delay, the port skew and the `replay_running`
-path are still open.
+to 89.7 ps on 20, and the static drop from 4.80% to 2.85%.
+
+Run r18 redid only the route after the repairs of r17, on a copy of its
+build folder (`runs/r18_eco_route.rst`). The ECO route now routes the whole
+design globally again after pin access (commit `30b96ff`), so the nets that
+the repairs made get guides. Detailed routing ended with no violation and no
+antenna violation after 27 iterations in 1 hour 33 minutes, and no signal
+net is left without a wire (2,453 in r17). The whole `signoff run` on the
+r18 database (`make signoff`) passed drc, equiv, rtl, ir, gatesim and power,
+and lvs and parasitics failed only on their pending rows, which are now
+removed. Its routing, clocks and timing-constraint checks and the project's
+own checks had not ended when this was written. With every net routed, setup at SS read
+-203.3 ps (880 endpoints, -54.37 ns) against -151.8 ps in r17, since the
+repairs after routing had timed their new nets as bare pins, and the slew
+misses grew to 536 pins at SS, led by the scan enable net of the clock gate
+clones.
+
+Four fixes of the repairs after routing are committed and have not run yet:
+a buffer at each data port that meets logic, placement estimates for the
+nets that a repair makes, shift-mode hold repair with `scan_en` left free
+(clock gates with SE held at 1 pass no edge in OpenSTA, which hid the
+42 ps shift-mode misses of r17 from the flow), and a 20 ps hold margin after
+routing for the typical corner. The clock tree's skew and insertion delay,
+the port skew and the `replay_running` path are still open.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core_clk, routed | 0 ps | -151.8 ps, -11.54 ns TNS, 365 endpoints (sign-off, 2,453 nets open) | r17 |
-| Setup at TT and FF, core_clk, routed | 0 ps | 0.0 ps at TT, +70.1 ps at FF (sign-off) | r17 |
-| Hold at FF, func and shift, routed | 0 ps | -28.7 ps (57 endpoints) func, -42.1 ps (90) shift (sign-off) | r17 |
-| Hold at SS and TT, routed | 0 ps | SS +4.0 ps func, -43.0 ps (32) shift; TT -13.3 ps (5) func, -42.2 ps (38) shift (sign-off) | r17 |
+| Setup at SS, core_clk, routed | 0 ps | -203.3 ps, -54.37 ns TNS, 880 endpoints (sign-off) | r18 |
+| Setup at TT and FF, core_clk, routed | 0 ps | -19.5 ps (23) at TT (sign-off), +67.7 ps at FF (flow's final report, met at sign-off) | r18 |
+| Hold at FF, func and shift, routed | 0 ps | -19.8 ps (22 endpoints) func, -41.5 ps (55) shift (sign-off) | r18 |
+| Hold at SS and TT, routed | 0 ps | SS met func, -42.3 ps (32) shift; TT -2.0 ps (1) func, -41.5 ps (34) shift (sign-off) | r18 |
 | Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `runs/r17_routed_eco.rst` | r17 |
 | NAK at west to first replayed word east | at most 12, equal on every replay | 11 min, 11 max | bench, workload |
 | Received frame end to ACK out, east idle | at most 9 | 6 | bench, ack_turnaround |
@@ -73,7 +93,7 @@ below. A dash means that no run has measured it yet.
 | Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | sign-off of r17 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of r17 |
-| Routing DRC | none | 0 router violations, kit deck clean; 2,453 nets open | r17 |
+| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean | r18 |
 | Cells | about 50,000 (ceiling 100,000) | 107,190 with TRIGGER_SLOTS = 8 | synthesis of this commit |
 
 The cell count at the first synthesis was 112,301 with `TRIGGER_SLOTS` at 16
