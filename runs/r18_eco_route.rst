@@ -119,9 +119,12 @@ those of the checks that had ended when this record was written:
 Lock, placement, size, structure, design, grid, bench, crossings,
 coverage, mutants, equiv, corners, macros, gatesim, power, drc, ir and rtl
 passed. LVS and parasitics now fail only on their pending rows, which are
-removed, so the open nets of r17 are closed. The routing, clocks, sdc,
-constrained, exceptions, goals and faults checks had not ended, and the
-project's own checks had not run.
+removed, so the open nets of r17 are closed. Routing then failed the same
+way on its pending row, also removed. Sdc, constrained, exceptions and goals
+passed. Clocks failed as in r17 (port skew of core_clk 102.9 ps at SS,
+96.2 ps at TT and 94.6 ps at FF, clock-pin slew 89.8 ps at TT on 20 pins).
+The faults check and the project's own checks had not ended when this
+record was written.
 
 ====== ====== ================================== ==================================
 Mode   Corner Setup                              Hold

@@ -56,8 +56,10 @@ antenna violation after 27 iterations in 1 hour 33 minutes, and no signal
 net is left without a wire (2,453 in r17). The whole `signoff run` on the
 r18 database (`make signoff`) passed drc, equiv, rtl, ir, gatesim and power,
 and lvs and parasitics failed only on their pending rows, which are now
-removed. Its routing, clocks and timing-constraint checks and the project's
-own checks had not ended when this was written. With every net routed, setup at SS read
+removed, as routing did. Sdc, constrained, exceptions and goals passed,
+and clocks gave the figures of r17 (port skew 102.9 ps at SS). The faults
+check and the project's own checks had not ended when this was written.
+With every net routed, setup at SS read
 -203.3 ps (880 endpoints, -54.37 ns) against -151.8 ps in r17, since the
 repairs after routing had timed their new nets as bare pins, and the slew
 misses grew to 536 pins at SS, led by the scan enable net of the clock gate
