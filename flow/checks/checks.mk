@@ -30,7 +30,7 @@ HOLD_MAX_PCT      = 10
 CHAIN_SPREAD_PCT  = 10
 
 .PHONY: clock-report check-final check-clock-tree check-slvt check-hold-buffers check-scan-shift \
-        check-reset-x check-final-layout check-views
+        check-reset-x check-final-layout check-views hold-table
 
 check-final: check-clock-tree check-slvt check-hold-buffers check-scan-shift check-reset-x check-final-layout
 
@@ -126,6 +126,19 @@ check-hold-buffers:
 	sed -n '/^cause /,$$p' $(CHECKS_DIR)/hold_buffers.log ; \
 	grep -q "^HOLD BUFFER CHECK" $(CHECKS_DIR)/hold_buffers.log || echo "HOLD BUFFER CHECK FAIL: no verdict in $(CHECKS_DIR)/hold_buffers.log" ; \
 	[ $$status -eq 0 ] && grep -q "^HOLD BUFFER CHECK PASS" $(CHECKS_DIR)/hold_buffers.log
+
+# The table in doc/hold_buffers.rst is written by the same script, from the
+# final database of the run named in HOLD_TABLE_RUN.
+HOLD_TABLE_RUN ?= the last run
+hold-table:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(FINAL_ODB) || { echo "MISS  no database $(FINAL_ODB)" ; exit 1 ; }
+	@CHECK_ODB=$(FINAL_ODB) HOLD_TABLE=$(HOLD_TABLE) HOLD_MAX_PCT=$(HOLD_MAX_PCT) HOLD_CAUSES="$(HOLD_CAUSES)" \
+	  HOLD_TABLE_RST=doc/hold_buffers.rst HOLD_TABLE_RUN="$(HOLD_TABLE_RUN)" $(OPENROAD_CHECK) \
+	  -log $(CHECKS_DIR)/hold_table.log flow/checks/hold_buffers.tcl > /dev/null ; \
+	grep -q "^HOLD BUFFER CHECK" $(CHECKS_DIR)/hold_table.log && test -s doc/hold_buffers.rst || \
+	  { echo "hold table not written, see $(CHECKS_DIR)/hold_table.log" ; exit 1 ; }
+	@echo "doc/hold_buffers.rst written from $(FINAL_ODB)"
 
 # ------------------------------------------------------------------------------
 # Scan shift

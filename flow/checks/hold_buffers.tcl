@@ -9,8 +9,10 @@ set causes $::env(HOLD_CAUSES)
 set misses 0
 
 foreach cause $causes {
-  set count($cause) 0
-  set area($cause)  0.0
+  foreach stage {placed routed} {
+    set count($cause,$stage) 0
+    set area($cause,$stage)  0.0
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -35,9 +37,10 @@ foreach inst [$block getInsts] {
   if {![string match hold* $inst_name]} {
     continue
   }
-  if {[regexp {^hold_([a-z]+)_} $inst_name -> cause] && $cause in $causes} {
-    incr count($cause)
-    set area($cause) [expr {$area($cause) + $size}]
+  if {[regexp {^hold_([a-z]+)_(route_)?[0-9]+$} $inst_name -> cause routed] && $cause in $causes} {
+    set stage [expr {$routed eq "" ? "placed" : "routed"}]
+    incr count($cause,$stage)
+    set area($cause,$stage) [expr {$area($cause,$stage) + $size}]
   } else {
     lappend unnamed "$inst_name ($name)"
   }
@@ -52,23 +55,33 @@ if {$cell_area <= 0} {
   exit 1
 }
 
-set lines [list [format "%-8s %8s %12s %10s" cause count "area um2" "% area"]]
+set lines [list [format "%-8s %8s %8s %8s %12s %10s" cause placed routed count "area um2" "% area"]]
 set total_count 0
 set total_area  0.0
 foreach cause $causes {
-  lappend lines [format "%-8s %8d %12.2f %10.2f" $cause $count($cause) $area($cause) \
-    [expr {100.0 * $area($cause) / $cell_area}]]
+  set count($cause) [expr {$count($cause,placed) + $count($cause,routed)}]
+  set area($cause)  [expr {$area($cause,placed) + $area($cause,routed)}]
+  lappend lines [format "%-8s %8d %8d %8d %12.2f %10.2f" $cause $count($cause,placed) $count($cause,routed) \
+    $count($cause) $area($cause) [expr {100.0 * $area($cause) / $cell_area}]]
   incr total_count $count($cause)
   set total_area [expr {$total_area + $area($cause)}]
 }
 set total_share [expr {100.0 * $total_area / $cell_area}]
-lappend lines [format "%-8s %8d %12.2f %10.2f" total $total_count $total_area $total_share]
+lappend lines [format "%-8s %8s %8s %8d %12.2f %10.2f" total "" "" $total_count $total_area $total_share]
 lappend lines [format "standard-cell area %.2f um2 without filler, tap and decap cells" $cell_area]
 
 set table [open $::env(HOLD_TABLE) w]
 puts $table [join $lines "\n"]
 close $table
 puts [join $lines "\n"]
+
+# ------------------------------------------------------------------------------
+# Document table
+# ------------------------------------------------------------------------------
+if {[info exists ::env(HOLD_TABLE_RST)] && $::env(HOLD_TABLE_RST) ne ""} {
+  source flow/checks/hold_table_rst.tcl
+  write_hold_table_rst $::env(HOLD_TABLE_RST) $causes count area $cell_area $total_count $total_area $limit
+}
 
 # ------------------------------------------------------------------------------
 # Verdict
