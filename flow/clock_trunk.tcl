@@ -79,14 +79,18 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Trunk wires
 # ------------------------------------------------------------------------------
-# Twice the width and spacing on the clock layers, so that the trunk's delay
-# depends little on its neighbours
+# Twice the spacing on the clock layers, so that the trunk's delay depends
+# little on its neighbours, and twice the width on M6 and M7 for its long
+# runs. M5 keeps its own width: at twice the width, the router left about
+# 800 Rect Only violations on M5 at the trunk's via stacks after ten
+# iterations (r20) and cleared few of them in later ones.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer_name {M5 M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend widths   $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+  set scale [expr {$layer_name eq "M5" ? 1.0 : 2.0}]
+  lappend widths   $layer_name [expr {$scale * [$layer getWidth] / $dbu}]
   lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

@@ -151,8 +151,11 @@ $(BUILD_DIR)/4_2_setup.odb: $(BUILD_DIR)/4_2_setup.sha
 	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_2_setup.log flow/setup_repair.tcl
 
 # One pass a cause, each in a session of its own and in this order. The
-# stage after each pass is named after it (4_3_hold_io and so on).
-HOLD_CAUSES = io macro cross local scan
+# stage after each pass is named after it (4_3_hold_io and so on). Scan
+# shift comes before local, because nearly every local miss is a chain link
+# into a scan input (SI), which the functional mode times too; those links
+# are then buffered, and counted, as scan shift.
+HOLD_CAUSES = io macro cross scan local
 HOLD_STAGES = 4_2_setup $(foreach cause,$(HOLD_CAUSES),4_3_hold_$(cause))
 HOLD_LAST   = 4_3_hold_$(lastword $(HOLD_CAUSES))
 
@@ -173,7 +176,7 @@ $(BUILD_DIR)/5_1_grt.sha: $(BUILD_DIR)/$(HOLD_LAST).odb FORCE
 	$(call stamp,$(GRT_INPUTS),$(GRT_VARS))
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sha
-	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt.log flow/global_route.tcl
+	GRT_INPUT=$(HOLD_LAST) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt.log flow/global_route.tcl
 
 $(BUILD_DIR)/5_2_route.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(DRT_INPUTS),$(DRT_VARS))

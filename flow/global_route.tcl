@@ -4,7 +4,7 @@
 source flow/setup.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-load_stage $::env(STAGE_DIR)/4_3_hold_scan.odb
+load_stage $::env(STAGE_DIR)/$::env(GRT_INPUT).odb
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
