@@ -273,9 +273,10 @@ SS and FF. The findings and the fixes taken into the second version follow.
        three nets in r17 (3 to 4 times their span on M7), which made most
        of the 181 ps of skew.
      - high
-     - Trunk nets have a rule of twice the width and spacing on M5 to M7,
-       and global routing takes clock nets first. Each trunk net's routed
-       length against its span is read after global routing.
+     - Trunk nets have a rule of twice the spacing on M5 to M7 and twice
+       the width on M6 and M7, and global routing takes clock nets first.
+       Each trunk net's routed length against its span is read after
+       global routing.
      - Clock report after global routing (length against span)
    * - T6
      - A tap of the sparse ring row spread over 57 x 113 um, with its

@@ -832,9 +832,11 @@ is sized up or down in steps between BUFx6f and BUFx24 until its mean
 flip-flop arrival at SS is within 5 ps of the mean over all taps. The trunk
 and the root driver are fixed in place before any later placement step.
 
-The trunk nets have twice the width and twice the spacing on M5 to M7, and
-every clock net is routed on M5 to M7 ahead of the signal nets, so that
-routing and the repairs after it add little skew.
+The trunk nets have twice the spacing on M5 to M7 and twice the width on M6
+and M7, and every clock net is routed on M5 to M7 ahead of the signal nets,
+so that routing and the repairs after it add little skew. M5 keeps its
+single width, since on twice-wide M5 trunk wires the router left Rect Only
+violations at the vias that it did not clear.
 
 Yosys gives one clock gate to each enable, and some gates drive over 2,000
 flip-flops. Each gate is cloned once for every cluster of at most 16 of its

@@ -33,7 +33,7 @@ r16   364bece    global route       -83.5       -4.97         -68.4  153       -
 r17   84b408d    sign-off           -151.8      -11.54        -43.0  208       0     31,418         ``r17_routed_eco.rst``
 r18   30b96ff    sign-off           -203.3      -54.37        -19.8  -         0     31,418         ``r18_eco_route.rst``
 r19   fd87ebf    clock tree trials  -           -             -      -         -     -              ``r19_clock_structure.rst``
-r20   d501cf3    global route       -17.1       -0.058        -86.7  41        -     30,592         ``r20_rtl_batch_clock_trunk.rst``
+r20   d501cf3    detailed route     -17.1       -0.058        -86.7  41        597   30,592         ``r20_rtl_batch_clock_trunk.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -57,7 +57,10 @@ every net routed.
 
 r19 tried the clock tree stage alone on the placement of the RTL of
 ``fd87ebf``. The figures of r20 are those after global routing and its
-repair, with the design area from the same report.
+repair, with the design area from the same report. Its detailed routing
+was stopped in iteration 14 with 597 violations left, nearly all of them
+Rect Only on the clock trunk's M5 wires, and the DRC column is the router's
+count after iteration 13.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

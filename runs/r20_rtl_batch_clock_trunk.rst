@@ -176,10 +176,77 @@ a net's Steiner length exceeds its half perimeter by design, and the guides
 also count their layer boxes. The skew after routing is measured on the
 extracted parasitics of the final database.
 
-6. Not run
+6. Detailed routing
+===================
+
+Detailed routing ran on 8 threads from the global-route database. The
+violation count fell quickly in the first iterations and then by only 10
+to 20% an iteration, against r18, which reached 0 in iteration 8. The counts
+and times are from ``5_2_route.log``:
+
+========= ========== ========== ==============
+Iteration r18        r20        r20 time (min)
+========= ========== ========== ==============
+0         59,051     72,968     42
+1         17,694     27,137     54
+2         16,346     24,342     42
+3         1,342      6,149      25
+4         315        3,238      18
+5         32         2,272      13
+6         10         1,708      11
+7         10         1,383      9
+8         0          1,122      7
+9         -          934        7
+10        -          827        6
+11        -          707        6
+12        -          649        -
+13        -          597        -
+========= ========== ========== ==============
+
+The router's report after iteration 10 holds 827 violations, 819 of
+them of type Rect Only, every one on M5 and on the clock trunk's nets
+(``clock_trunk_*`` and ``clock_root``), at the via stacks that join the
+trunk to its buffers:
+
+.. code-block:: text
+
+   violation type: Rect Only
+           srcs: net:clock_trunk_1_1_0
+           bbox = (67.9200, 108.2400) - (67.9440, 108.2640) on Layer M5
+
+After iteration 5 the same report had 2,167 Rect Only violations, 2,154
+on M5 and 13 on M6, and only 6 of them were not on the trunk. The trunk's
+non-default rule gave it twice the width and spacing on M5 to M7. The
+violations sit where the trunk's vias meet its twice-wide M5 wires, and
+rerouting cleared only 40 to 60 of them an iteration. The route was stopped
+during iteration 14, after iteration 13 had left 597 violations, 4 hours 18
+minutes after the stage started. A routed database with them would fail
+the router and deck checks, and the routing after the repairs would meet
+the same rule again.
+
+The fix keeps twice the spacing on M5 to M7 and twice the width on M6 and
+M7 only (``flow/clock_trunk.tcl``). It changes the tree stage, so run r21
+takes it from the tree stage on, with the placement of r20.
+
+7. Local hold pass
+==================
+
+The local pass (section 4) was read on the database before it, with the
+other causes' exceptions applied (``open_hold_cause local``), at FF on
+placement estimates. Of the 305 endpoints that missed hold at 0 ps margin,
+298 are scan inputs (SI) fed by the chain's previous flip-flop, and 7 are
+data inputs. The worst is
+``u_frame_generator.checkpoint[651]/QN`` to
+``u_frame_generator.checkpoint[462]/SI`` at -25.8 ps. The functional mode
+times these chain links as any other path within one tree, and because the
+scan pass came last, their buffers were counted as local. From r21 the
+scan pass runs before the local one (``flow/flow.mk``), so these links are
+buffered and counted as scan shift, and the local row holds what is left.
+
+8. Not run
 ==========
 
-At the time of this record detailed routing was running, and the repairs
-after routing, the final database and the sign-off of r20 had not run. The SRAM clock hanging (its
-assumed gate delay of 25 ps), the frame generator's setup paths and the
-local hold pass are the next items from this run.
+The repairs after routing, the final database, the views and the sign-off
+of r20 were not run. The SRAM clock hanging (its assumed gate delay of
+25 ps) and the frame generator's setup paths after global routing remain
+open from this run.

@@ -46,7 +46,7 @@ run r20 takes them all from synthesis:
   root mux and a root driver at the pin, three levels of four BUFx24 trunk
   nodes balanced on their wires' Elmore delay, and 64 sized taps that drive
   the clock gates and leaf buffers directly. The trunk nets have twice the
-  width and spacing on M5 to M7. The structure was reviewed before use
+  spacing on M5 to M7 and twice the width on M6 and M7. The structure was reviewed before use
   (`doc/design_review.rst`, section 3) and tried at the tree stage in r19
   (`runs/r19_clock_structure.rst`).
 - scan_en is a planned buffer tree (`flow/scan_enable_tree.tcl`) in place
@@ -69,8 +69,23 @@ misses at FF before the hold passes fell from 2,454 endpoints (-87.5 ps) to
 208), and its setup repair ended at -17.1 ps on 8 endpoints (-0.058 ns),
 all from `free_pointer[5]` to the generator's `sequencer`, against
 -115.4 ps on 141 endpoints in r18. The paths from `replay_running` are
-gone. At the time of this README detailed routing of r20 was running, so
-the routed figures of the table below are still those of r17 and r18.
+gone.
+
+Detailed routing of r20 did not converge. After iteration 13 it still had
+597 violations (r18 reached 0 in iteration 8), nearly all of type Rect Only
+on M5 at the vias of the clock trunk, whose rule then had twice the width
+on M5 to M7. It was stopped there. The trunk now keeps the single width on
+M5 and twice the width on M6 and M7, with twice the spacing on all three
+(spec 13.2). The local hold pass of r20 was read as well: 298 of its 305
+misses at FF were chain links into scan inputs (SI), which the functional
+mode times too. The scan pass now runs before the local one, so those
+buffers count as scan shift.
+
+Run r21 takes both changes from the tree stage on, on the placement of r20
+(flow of commit `d358098`). At the time of this README it was in its tree
+and hold stages, so the routed figures of the table below are still those
+of r17 and r18, and the hold-buffer table in `doc/hold_buffers.rst` is that
+of the r18 final database, written by `make hold-table`.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet.
@@ -81,7 +96,7 @@ below. A dash means that no run has measured it yet.
 | Setup at TT and FF, core_clk, routed | 0 ps | -19.5 ps (23) at TT (sign-off), +67.7 ps at FF (flow's final report, met at sign-off) | r18 |
 | Hold at FF, func and shift, routed | 0 ps | -19.8 ps (22 endpoints) func, -41.5 ps (55) shift (sign-off) | r18 |
 | Hold at SS and TT, routed | 0 ps | SS met func, -42.3 ps (32) shift; TT -2.0 ps (1) func, -41.5 ps (34) shift (sign-off) | r18 |
-| Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `runs/r17_routed_eco.rst` | r17 |
+| Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `doc/hold_buffers.rst` | r18 |
 | NAK at west to first replayed word east | at most 12, equal on every replay | 11 min, 11 max | bench, workload |
 | Received frame end to ACK out, east idle | at most 9 | 6 | bench, ack_turnaround |
 | Throughput, tx shortfall (cycles - words - replays) | at most 0 | -14 (9,002 cycles, 14 replays) | bench, workload |
@@ -126,6 +141,7 @@ a closing `N passed, N failed`.
 | `make views` | Hand-off Liberty (one corner a session), LEF, SPEF, netlist, SDC and GDS under `build/cowra_llr/views/` |
 | `make signoff` | Rebuilds every result, runs the full `signoff run`, the project's own checks and the read of the views; fails unless all pass |
 | `make check-final` | The project's own checks of the final design: clock skew and insertion at SS, TT and FF, SLVT share, hold-buffer table, scan shift, four-state reset, chains and utilization |
+| `make hold-table` | Writes the hold-buffer table by cause, `doc/hold_buffers.rst`, from the final database; `HOLD_TABLE_RUN` names the run |
 | `make check-views` | Reads every hand-off view with the tool that takes it at the chip top (LEF in OpenROAD, Liberty, netlist, SPEF and SDC in OpenSTA, GDS in KLayout); `VIEWS_DIR` selects the folder |
 | `make run-STAGE` | One stage script alone on the database already in `BUILD_DIR` |
 | `make ci-flow`, `make early`, `make check-floorplan` | Landing checks of the flow |
