@@ -167,6 +167,31 @@ are repaired after routing by cause. The same report lists pins over the
 320 ps slew limit at SS, the worst at 494 ps, which the repairs after
 routing take up.
 
+The worst of them was read on the global-route parasitics at SS. It has
+26 cell levels from ``free_pointer[5]`` in the retry controller: the frame
+generator's ring-room compare (``record.offset == free_pointer`` and the
+12-bit distance against 2,048 units), a carry chain of five MAJ cells, then
+its start decision and the sequencer's next state. Two nets of the path,
+with 133 and 112 ps of slew, add about 60 ps. The launching flip-flop's
+clock arrives 28.6 ps after the capturing one's (286.8 against 258.2 ps),
+because trunk node ``clock_trunk_1_1`` arrives 25 ps after
+``clock_trunk_1_3`` on these parasitics, and tap sizing evens out the
+mean arrival of each tap, not the trunk's own nodes:
+
+.. code-block:: text
+
+   203.7 ^ clock_trunk_1_1/Y (BUFx24_ASAP7_75t_SL)
+   286.8 ^ u_retry_controller.free_pointer[5]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+  1178.6 ^ clock_trunk_1_3/Y (BUFx24_ASAP7_75t_SL)
+  1258.2 ^ u_frame_generator.sequencer[40]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+           -17.1   slack (VIOLATED)
+
+A free pointer that reaches the generator one cycle later only delays a
+start by one cycle when the ring has just drained or is nearly full, so a
+register copy of it beside the generator is the candidate for the next RTL
+batch.
+
 The clock report on the global-route database (placement estimates, no
 derates) gives the core tree of the setup stage unchanged, 233.0 to
 281.1 ps at SS (spread 48.0 ps) and 151.9 to 186.1 ps at FF (34.2 ps), and
