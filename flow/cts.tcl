@@ -70,6 +70,11 @@ balance_taps $::env(CLOCK_TAP_BALANCE_PS)
 estimate_parasitics -placement
 hang_macro_clocks $detached $::env(MACRO_CLOCK_EARLY_PS)
 
+# The SRAM clocks load the trunk nodes that they hang on, so the taps are
+# balanced again.
+fix_trunk PLACED
+balance_taps $::env(CLOCK_TAP_BALANCE_PS)
+
 # ------------------------------------------------------------------------------
 # Port budgets against the built tree
 # ------------------------------------------------------------------------------
