@@ -843,8 +843,12 @@ flip-flops. Each gate is cloned once for every cluster of at most 16 of its
 sinks within 20 um (width plus height) and placed at the cluster's centre.
 The SRAM and regfile clock pins (or the wrapper's gate ahead of an SRAM) are
 taken off before the tree is built and connected afterwards to the tree net
-that reaches them about 40 ps ahead of the registers, to reduce hold buffers
-at their 50 ps input hold. The ts and ring trees are built by the tool from
+that comes nearest to reaching them 40 ps ahead of the registers, to reduce
+hold buffers at their 50 ps input hold, with 50 ps taken for a bank's clock
+gate and its wire. Every gated SRAM then hangs on a second-level trunk node
+and clocks about 20 ps ahead of the registers, the nearest that the trunk's
+steps allow. The taps are balanced again after the SRAM clocks are hung,
+since those wires load the trunk nodes. The ts and ring trees are built by the tool from
 their root muxes. At the start of the setup stage each gets a chain of root
 buffers, as many as bring the larger of its SS and FF mismatches against the
 core tree's mean arrival down, so that the 4:1 crossing and the shift mode,

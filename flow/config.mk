@@ -146,7 +146,7 @@ export CLOCK_LEAF_BUFFER    = BUFx4_ASAP7_75t_SL
 export CLOCK_TRUNK_LEVELS   = 3
 export CLOCK_BALANCE_BUFFER = BUFx8_ASAP7_75t_SL
 export CLOCK_BALANCE_PS     = 15
-# A bank's clock gate and its wire from a trunk node take about 54 ps at SS.
+# A bank's clock gate and its wire from a trunk node take 49 to 58 ps at SS.
 export MACRO_CLOCK_EARLY_PS = 40
 export MACRO_GATE_DELAY_PS  = 50
 
