@@ -81,11 +81,21 @@ misses at FF were chain links into scan inputs (SI), which the functional
 mode times too. The scan pass now runs before the local one, so those
 buffers count as scan shift.
 
-Run r21 takes both changes from the tree stage on, on the placement of r20
-(flow of commit `d358098`). At the time of this README it was in its tree
-and hold stages, so the routed figures of the table below are still those
-of r17 and r18, and the hold-buffer table in `doc/hold_buffers.rst` is that
-of the r18 final database, written by `make hold-table`.
+Run r21 took both changes from the tree stage on, on the placement of r20
+(`runs/r21_trunk_rule_macro_clocks.rst`). With the scan pass first, the
+hold passes inserted 1,689 buffers for scan shift and 5 for local (r20:
+535 and 1,158), with the same total. A trial at the tree stage then hung
+every gated SRAM clock on a second-level trunk node, with 50 ps taken for
+the bank's clock gate and its wire, and balanced the taps again after the
+hang: the banks' clock pins moved from 230.0 to 284.1 ps to 233.7 to
+240.4 ps at SS, 15 to 21 ps ahead of the register mean, and the core_clk
+spread fell from 48.0 to 38.9 ps (placement estimates, no derates). Run r22
+(flow of commit `dc4c90c`) takes that change from the tree stage on, and
+r21 was stopped at the start of global routing for it. At the time of this
+README r22 was in its tree and hold stages, so the routed figures of the
+table below are still those of r17 and r18, and the hold-buffer table in
+`doc/hold_buffers.rst` is that of the r18 final database, written by
+`make hold-table`.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet.
