@@ -89,10 +89,19 @@ first, which had stopped at its limit of six rounds, and took the spread
 down by 9 ps. The regfile read clocks have no gate and stay on taps near
 the mean. r22 takes this change.
 
-4. Not run
+4. r22 tree stage
+=================
+
+r22's tree stage on 8 threads gave the trial's figures at SS exactly
+(core_clk 236.2 to 275.1 ps, SRAM clock pins 233.7 to 240.4 ps). At FF the
+flip-flops read 152.7 to 184.3 ps (spread 31.6 ps, r20 34.2 ps, mean
+166.5 ps), the gated SRAM clock pins 147.1 to 155.0 ps, and the rx and tx
+port registers 163.1 to 179.8 ps.
+
+5. Not run
 ==========
 
-At the time of this record r22 was in its tree and hold stages. Global and
+At the time of this record r22 was in its setup and hold stages. Global and
 detailed routing with the new trunk rule, and every routed figure of r21
 and r22, have not been measured. Hold of the SRAM inputs and setup of the
 paths into the SRAMs with the earlier clock are judged after routing.

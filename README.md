@@ -91,8 +91,9 @@ hang: the banks' clock pins moved from 230.0 to 284.1 ps to 233.7 to
 240.4 ps at SS, 15 to 21 ps ahead of the register mean, and the core_clk
 spread fell from 48.0 to 38.9 ps (placement estimates, no derates). Run r22
 (flow of commit `dc4c90c`) takes that change from the tree stage on, and
-r21 was stopped at the start of global routing for it. At the time of this
-README r22 was in its tree and hold stages, so the routed figures of the
+r21 was stopped at the start of global routing for it. r22's tree stage
+gave the trial's figures at SS, and 152.7 to 184.3 ps (spread 31.6 ps) at
+FF. At the time of this README r22 was in its setup and hold stages, so the routed figures of the
 table below are still those of r17 and r18, and the hold-buffer table in
 `doc/hold_buffers.rst` is that of the r18 final database, written by
 `make hold-table`.
