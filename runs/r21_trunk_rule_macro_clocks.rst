@@ -98,10 +98,32 @@ flip-flops read 152.7 to 184.3 ps (spread 31.6 ps, r20 34.2 ps, mean
 166.5 ps), the gated SRAM clock pins 147.1 to 155.0 ps, and the rx and tx
 port registers 163.1 to 179.8 ps.
 
+Its hold passes inserted the buffers below, against r21:
+
+======== ============ ============
+Pass     r21          r22
+======== ============ ============
+io       622          759
+macro    58           12
+cross    2            2
+scan     1,689        1,733
+local    5            4
+Total    2,376        2,510
+======== ============ ============
+
+The SRAM inputs took 46 fewer buffers with their earlier clock. The I/O
+pass took 137 more. The rx registers moved from 246.4 to 256.0 ps to 250.5
+to 260.1 ps at SS, later against the register mean (252.9 and 255.1 ps)
+from which the port budgets count, which would need more hold delay at the
+inputs; the I/O paths were not read one by one. After the last pass, on placement estimates, hold
+at FF met (core_clk +5.0 ps) and setup at SS read -0.8 ps on 5 endpoints
+(r21: met).
+
 5. Not run
 ==========
 
-At the time of this record r22 was in its setup and hold stages. Global and
+At the time of this record r22 was in global routing, which started at the
+end of its hold passes. Global and
 detailed routing with the new trunk rule, and every routed figure of r21
 and r22, have not been measured. Hold of the SRAM inputs and setup of the
 paths into the SRAMs with the earlier clock are judged after routing.

@@ -93,7 +93,9 @@ spread fell from 48.0 to 38.9 ps (placement estimates, no derates). Run r22
 (flow of commit `dc4c90c`) takes that change from the tree stage on, and
 r21 was stopped at the start of global routing for it. r22's tree stage
 gave the trial's figures at SS, and 152.7 to 184.3 ps (spread 31.6 ps) at
-FF. At the time of this README r22 was in its setup and hold stages, so the routed figures of the
+FF, and its hold passes took 46 fewer buffers at the SRAM inputs (12
+against 58) and 137 more at the ports (759 against 622). At the time of
+this README r22 was in global routing, so the routed figures of the
 table below are still those of r17 and r18, and the hold-buffer table in
 `doc/hold_buffers.rst` is that of the r18 final database, written by
 `make hold-table`.
