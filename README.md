@@ -46,9 +46,9 @@ run r20 takes them all from synthesis:
   root mux and a root driver at the pin, three levels of four BUFx24 trunk
   nodes balanced on their wires' Elmore delay, and 64 sized taps that drive
   the clock gates and leaf buffers directly. The trunk nets have twice the
-  spacing on M5 to M7 and twice the width on M6 and M7. The structure was reviewed before use
-  (`doc/design_review.rst`, section 3) and tried at the tree stage in r19
-  (`runs/r19_clock_structure.rst`).
+  spacing on M5 to M7 and twice the width on M6 and M7. The structure was
+  reviewed before use (`doc/design_review.rst`, section 3) and tried at the
+  tree stage in r19 (`runs/r19_clock_structure.rst`).
 - scan_en is a planned buffer tree (`flow/scan_enable_tree.tcl`) in place
   of the chain, 108 buffers deep, that the repair had built.
 - The flow now times the hand-off Liberty views on the extracted
