@@ -113,8 +113,7 @@ scan inputs of flip-flops in the functional mode:
        final |       0 |    1158 |            0 |    +0.4% |   5.001 |   0.000 | u_replay_ring.u_window.bank_q[567]$_DFF_P_/SI
 
 The sign-off times those pins in the functional mode too (r18 failed hold
-at TT on one of them). The paths have not been read one by one. The table by cause after routing, which counts the repairs
-after routing too, is read from the final database.
+at TT on one of them). Section 7 gives the paths by kind of endpoint.
 
 5. Global routing
 =================
