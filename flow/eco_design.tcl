@@ -9,19 +9,6 @@ load_stage $::env(STAGE_DIR)/5_3_extract.odb
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
-# Nets that a repair makes or changes are estimated from placement, and the
-# others keep the routed parasitics. Without the estimate the new nets read
-# as bare pins.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STAGE_DIR)/5_3_route.spef
-}
-
-set timing_report $::env(STAGE_DIR)/5_3_eco_design_timing.txt
-tee -file $timing_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -file $timing_report -append {report_clock_slack slow}
-tee -file $timing_report -append {report_worst_paths core_clk slow 10}
-
 set masters [cell_masters]
 set pins    [net_pins]
 
@@ -87,6 +74,23 @@ foreach bterm [$block getBTerms] {
   puts "port [$bterm getName]: buffer [$inst getName]"
 }
 puts "port buffers: $count"
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Nets that a repair makes or changes are estimated from placement, and the
+# others keep the routed parasitics. Without the estimate the new nets read
+# as bare pins. The estimate follows the port buffers, since the repair
+# stops on a database edited after it (EST-0104).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/5_3_route.spef
+}
+
+set timing_report $::env(STAGE_DIR)/5_3_eco_design_timing.txt
+tee -file $timing_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $timing_report -append {report_clock_slack slow}
+tee -file $timing_report -append {report_worst_paths core_clk slow 10}
 
 # ------------------------------------------------------------------------------
 # Slew and load

@@ -202,7 +202,6 @@ $(BUILD_DIR)/5_3_extract.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 
 $(BUILD_DIR)/5_3_extract.odb: $(BUILD_DIR)/5_3_extract.sha
 	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_extract.log flow/eco_extract.tcl
-	cp $(BUILD_DIR)/5_2_route.odb $@
 
 $(BUILD_DIR)/5_3_eco_design.sha: $(BUILD_DIR)/5_3_extract.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_3_extract.odb flow/setup.tcl flow/reports.tcl flow/eco_cells.tcl flow/eco_design.tcl $(FUNC_SDC),$(DRT_VARS))
