@@ -303,3 +303,102 @@ SS and FF. The findings and the fixes taken into the second version follow.
      - The target counts from the mean of every register of the root, and
        leaf buffers are not taken as hanging points.
      - Macro clock lines in the CTS log, macro row of the clock report
+
+4. Trunk with branch drivers
+============================
+
+The trunk of one driver per branch, with the clock nets above the leaf
+level on M6 and M7 and the wide rule on the branch wires (spec 13.2), was
+reviewed after run r24 had started from it. The review was given the
+requirements and sections 13.1 and 13.2 of the specification, and worked
+the tree through on its own model of the floorplan with the SS and FF
+Liberty tables and the platform's wire figures, so its numbers are
+estimates. Where r24 measured the same case, the run's figure is given
+with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - T9
+     - The rule's twice width on M6 and M7 (0.064 um) is not in the
+       layers' width table (0.032, 0.160, 0.288 um and up), and the layers
+       are Rect Only, as M5 is, where twice-wide trunk wires left Rect Only
+       violations at their vias.
+     - high
+     - Open. With the same width on M5 to M7, r20's router reported 816
+       Rect Only violations on M5 and 3 on M6 after ten iterations, so the
+       width was kept on M6 and M7 only. A rule of 0.160 um with the bar
+       vias is the candidate if the routed trunk or the kit's deck fails.
+     - Detailed route and sign-off DRC of r24
+   * - T10
+     - The first-level node lies in the band above the ring row, where M6
+       has no free track. The east branch routed at twice its length adds
+       about 56 ps to the east quarter, more than the taps' size range
+       takes up (32 ps at SS, 14 ps at FF), and without its rule the east
+       port registers arrive 66 to 85 ps after the mean.
+     - high
+     - Open. r24's global router dropped the rule from that wire, routed
+       it over 313.5 um for 135.3 um and put the east band 45.8 ps behind
+       the west. Nodes lifted out of the band shortened the route but did
+       not narrow the spread (r24 trials). The global router has no net
+       priority and drops a wide rule where a gcell stays over capacity.
+     - Clock report on the global route of r24
+   * - T11
+     - Branches of one level differ in length (69 against 140 um at the
+       first level, 12 to 68 um at the second), and taps are sized at SS
+       only. A size step is worth 26 to 33 ps at SS and 12 to 14 ps at FF,
+       so after sizing the tap means spread over 28 ps at SS and 42 ps at
+       FF.
+     - high
+     - Open. r24's tree stage put the tap inputs between 155.5 and 183.5
+       ps at SS. Matching branch lengths and sizing against SS and FF
+       together are the candidates.
+     - Tap lines in the CTS log of r24
+   * - T12
+     - Within one tap the leaf stage ranges from 18.4 ps (a clock gate
+       clone with one flip-flop) to 50.6 ps (a leaf buffer with 16 over
+       35 um), which a balance on tap means does not see.
+     - medium
+     - Open. Clusters of near-equal count and leaf cells matched in delay
+       are the candidates.
+     - Clock report, latest and earliest path
+   * - T13
+     - The cut by count ignores the ring banks. Ring-row taps serve leaf
+       drivers on both sides of a bank pair, and one such net of about
+       212 um puts 37 ps between its nearest and farthest leaf driver.
+     - medium
+     - Open. In r24 tap ``clock_trunk_3_0_2`` spans bank 7 (101 um between
+       pins, 426 um routed) with 63.1 ps of wire to its farthest clock
+       gate. A cut of the ring row by channel is the candidate.
+     - Clock report on the global route of r24
+   * - T14
+     - A chain of equal root buffers cannot match the ts tree to the core
+       tree at SS and FF together, and was estimated to leave it 10 to 26
+       ps late at SS and 13 to 22 ps early at FF.
+     - low
+     - Not taken. r24's tree stage put the ts mean 1.6 ps after the core
+       mean at SS and 6.4 ps before it at FF, with 5 root buffers.
+     - ts and core means in the CTS log of r24
+   * - T15
+     - The SRAM clock offset is set at SS. At FF the bank clock leads the
+       registers by about 32 ps, not 43, and the SRAM models hold 50 ps at
+       every corner.
+     - low
+     - No change. The macro hold pass of r24 added 20 cells before
+       routing.
+     - Macro row of the hold-buffer table
+   * - T16
+     - BUFx24 is characterised from 23.04 fF, and 81 of the 85 trunk
+       drivers see 2.6 to 21.5 fF, so their delays are extrapolated.
+       BUFx12f and BUFx16f are faster at those loads.
+     - low
+     - Open. In r24's trials smaller lowest feeds made the tap inputs
+       earlier, which agrees. Smaller drivers at the lower levels are the
+       candidate.
+     - Feed sizing trial of r24

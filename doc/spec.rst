@@ -845,6 +845,9 @@ extra round while a gcell stays over capacity. The router gives the clock no
 priority over signal nets: in the band above the ring row, M6 has no free
 track between x = 155 and 290 um, and the east first-level branch wire is
 routed over about twice its length there (``runs/r23_trunk_branches.rst``).
+In r24 the router also dropped the rule from that wire, which then took
+68.3 ps of wire at SS after routing and left the east band about 60 ps
+behind the west (``runs/r24_branch_trunk_route.rst``).
 
 Yosys gives one clock gate to each enable, and some gates drive over 2,000
 flip-flops. Each gate is cloned once for every cluster of at most 16 of its

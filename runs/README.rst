@@ -37,6 +37,8 @@ r20   d501cf3    detailed route     -17.1       -0.058        -86.7  41        5
 r21   d358098    hold passes        0.0         0             +4.3   -         -     -              ``r21_trunk_rule_macro_clocks.rst``
 r22   dc4c90c    global route       -357.6      -98.70        -107.7 69        -     -              ``r23_trunk_branches.rst``
 r23   171eeb1    clock tree trials  -           -             -      240       -     -              ``r23_trunk_branches.rst``
+r24   171eeb1    repairs after      0.0         0             -82.2  294       0     30,676         ``r24_branch_trunk_route.rst``
+                 routing
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -70,6 +72,11 @@ holds. The figures of r22 are those of its global route before the setup
 repair, in which it was stopped. r23 is a set of trials of the trunk on
 r20's placement, each taken to a first global route without repair; the
 overflow shown is that of the configuration committed in ``171eeb1``.
+r24 ran the flow of ``171eeb1`` on r22's placement, with the stage after
+routing of ``2a40dea``. Its slack is that of the extracted routed database
+after the setup repair and before the hold passes, its overflow that of
+the first global route, its DRC column the detailed router's count, and its
+area the design area after global routing.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

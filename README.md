@@ -27,8 +27,7 @@ slack (setup at SS -203.3 ps, hold in shift mode -42.3 ps), electrical
 project's clock check (core_clk skew 181.5 ps and insertion 492.0 ps at SS
 in r17). Every miss stands in `signoff/pending` with its figure and cause.
 
-Since r18 one batch of RTL changes and a new clock structure went in, and
-run r20 takes them all from synthesis:
+Since r18 one batch of RTL changes and a new clock structure went in:
 
 - The transmit arbiter keeps its own registers of the replay state, loaded
   from the next states of the retry controller and the read window, and
@@ -43,84 +42,60 @@ run r20 takes them all from synthesis:
   slots that fire on one frame is held at 65,535 (spec 7.2), which the run
   `faults` now tests.
 - The core clock tree's upper part is placed by script (spec 13.2): the
-  root mux and a root driver at the pin, three levels of four BUFx24 trunk
-  nodes balanced on their wires' Elmore delay, and 64 sized taps that drive
-  the clock gates and leaf buffers directly. The structure was reviewed
-  before use (`doc/design_review.rst`, section 3) and tried at the tree
-  stage in r19 (`runs/r19_clock_structure.rst`). Since `171eeb1` every
-  trunk node has one driver per branch and the clock nets above the leaf
-  level run on M6 and M7 (see below); that refinement has not had a review
-  of its own.
+  root mux and a root driver at the pin, three levels of trunk nodes with
+  one BUFx24 for each branch, and 64 sized taps that drive the clock gates
+  and leaf buffers directly. The clock nets above the leaf level run on M6
+  and M7, with twice the width and spacing on the branch wires. The
+  structure was reviewed before use (`doc/design_review.rst`, section 3)
+  and again, after its branch drivers were added, once run r24 had started
+  from it (section 4). Most findings of that second review are open.
 - scan_en is a planned buffer tree (`flow/scan_enable_tree.tcl`) in place
   of the chain, 108 buffers deep, that the repair had built.
-- The flow now times the hand-off Liberty views on the extracted
-  parasitics and leaves every pin open in the LEF abstract, after
-  `make check-views` found both faults in the views of r18. No view has
-  been written with these fixes yet.
+- The flow times the hand-off Liberty views on the extracted parasitics
+  and leaves every pin open in the LEF abstract, after `make check-views`
+  found both faults in the views of r18. No view has been written with
+  these fixes yet.
 
-Run r20 (`runs/r20_rtl_batch_clock_trunk.rst`) took these from synthesis
-with the flow of commit `d501cf3`. Synthesis gave 107,733 cells and
-placement met setup at SS on ideal clocks. After the tree stage, on
-placement estimates without derates, core_clk reads 233.1 to 281.2 ps at SS
-(spread 48.0 ps, r18 99.4 ps at the same stage) and 152.1 to 186.3 ps at FF
-(34.2 ps), every rx and tx port register lies within 16 ps of the mean, and
-ts_clk's mean is 7.1 ps later than core_clk's at SS. The core_clk hold
-misses at FF before the hold passes fell from 2,454 endpoints (-87.5 ps) to
-519 (-25.8 ps). The first global route gave -252.3 ps of setup at SS
-(1,034 endpoints, -47.68 ns) with an overflow of 41 (r18: -207.8 ps and
-208), and its setup repair ended at -17.1 ps on 8 endpoints (-0.058 ns),
-all from `free_pointer[5]` to the generator's `sequencer`, against
--115.4 ps on 141 endpoints in r18. The paths from `replay_running` are
-gone.
+Run r24 (`runs/r24_branch_trunk_route.rst`) is the first run of this tree
+routed in detail. It ran the flow of `171eeb1` from the placement of r22
+(synthesis of r20, 107,733 cells), with the repair stage of `2a40dea`. The
+hold passes before routing added 2 cells for skew within a tree, against
+4,195 in r18. Global routing read -140.6 ps of setup at SS before its
+repair and -38.6 ps (129 endpoints) after it, and detailed routing ended
+with no violations after ten iterations. On the extracted parasitics the
+routed design read -83.3 ps of setup at SS (522 endpoints) before the
+repairs and 0.0 ps after the slew, load and setup repair, with hold at FF
+at -82.2 ps (691 endpoints) ahead of the hold passes. Those passes then
+added 6 cells for the ports, 95 for the SRAM pins, 165 across domains,
+12,866 for scan shift and 30 for skew within a tree. The scan pass, which
+repairs in shift mode with scan_en free and so covers the data inputs of
+the chain's flip-flops too, found 14,368 endpoints within its 20 ps margin,
+the worst at -76.0 ps at FF: the routed tree's spread reaches the chain
+links.
 
-Detailed routing of r20 did not converge. After iteration 13 it still had
-597 violations (r18 reached 0 in iteration 8), nearly all of type Rect Only
-on M5 at the vias of the clock trunk, whose rule then had twice the width
-on M5 to M7. It was stopped there. The trunk now keeps the single width on
-M5 and twice the width on M6 and M7, with twice the spacing on all three
-(spec 13.2). The local hold pass of r20 was read as well: 298 of its 305
-misses at FF were chain links into scan inputs (SI), which the functional
-mode times too. The scan pass now runs before the local one, so those
-buffers count as scan shift.
+The project's clock check on the routed database gives core_clk a skew of
+148.4 ps and an insertion delay of 391.9 ps at SS (r17: 181.5 and
+492.0 ps), 145.3 and 339.8 ps at TT, and 147.6 and 317.4 ps at FF, and
+ts_clk passes. The east band and the channel between banks 6 and 7 arrive
+about 60 ps after the west band. The global router dropped the wide rule
+from the east first-level branch wire, which crosses the band above the
+ring row where M6 has no free track, and that wire was routed over 226 um
+for 135 um between its pins (68.3 ps of wire). A ring-row tap also drives
+33 loads on both sides of bank 7, 64.2 ps of wire to its farthest clock
+gate. The trials of r23 and r24 (upper nodes kept out of that band, four
+trunk levels, feed and tap sizing, cuts that alternate their axis) did not
+narrow the spread on global-route parasitics. The candidates that remain
+are in section 4 of the review table and section 8 of the run record.
 
-Run r21 took both changes from the tree stage on, on the placement of r20
-(`runs/r21_trunk_rule_macro_clocks.rst`). With the scan pass first, the
-hold passes inserted 1,689 buffers for scan shift and 5 for local (r20:
-535 and 1,158), with the same total. Run r22 (flow of commit `dc4c90c`)
-then hung every gated SRAM clock on a second-level trunk node, with 50 ps
-taken for the bank's clock gate, and balanced the taps again after the
-hang. Its tree stage gave core_clk 236.2 to 275.1 ps at SS (spread
-38.9 ps) on placement estimates.
+The stage after routing found two faults of the flow, both fixed in
+`2a40dea`. OpenSTA read an internal node of a net named like its driving
+buffer (`clock_leaf_767:24`) as a pin of that buffer and dropped the
+parasitics of 2,418 nets of the clock and scan enable trees, so those nets
+are now renamed before extraction. The routed repair also stopped on
+EST-0104 after the port buffers, which are now inserted before the
+parasitics are estimated.
 
-r22's global route showed that those estimates did not hold
-(`runs/r23_trunk_branches.rst`). Before its setup repair, setup at SS read
--357.6 ps (1,228 endpoints), and the project's clock report, which now
-takes the routes of a globally routed database
-(`make clock-report CHECK_PARASITICS=global_route`), gave core_clk 272.9 to
-436.1 ps at SS, a spread of 163.2 ps, with the east band 79 ps behind the
-west. This is the growth after routing that r17 and r18 showed. The trunk
-model takes clock wires as twice-wide M6, but the router ran most vertical
-trunk wire on single-width M5, and the four branches of each trunk node
-shared one net, whose Steiner tree put a near child 36 ps behind a far
-one. r22 was stopped in its setup repair.
-
-Each trunk node now has one driver per branch, so that every trunk wire
-joins two points, the clock nets above the leaf level are routed on M6 and
-M7 only, and the wide rule stays on the branch wires alone (commit
-`171eeb1`). Six trials from r20's placement were timed at global routing.
-The best, with this configuration, gave core_clk 233.7 to 335.4 ps at SS
-(spread 101.7 ps) and 96.9 ps of spread at FF, the rx registers within
-12 ps of the mean, and the ring bank clock pins 29 to 42 ps ahead of the
-register mean. That is still short of the margin wanted before detailed
-routing (at most 320 ps and 60 ps of skew). What is left is one detour and
-the tap nets: in the band above the ring row M6 has no free horizontal
-track between x = 155 and 290 um, so the east first-level branch wire was
-routed over 295 um for 135 um between its pins, and in the ring row a tap
-net spans up to 50 um with 33 loads. Keeping the upper trunk nodes out of
-that band did not shorten the route. No run of the new tree has been
-routed in detail, so the routed figures of the table below are still those
-of r17 and r18, and the hold-buffer table in `doc/hold_buffers.rst` is that
-of the r18 final database, written by `make hold-table`.
+RESULT_STATE
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet.
@@ -137,14 +112,14 @@ below. A dash means that no run has measured it yet.
 | Throughput, tx shortfall (cycles - words - replays) | at most 0 | -14 (9,002 cycles, 14 replays) | bench, workload |
 | Throughput, rx shortfall (cycles - words) | at most 0 | -7 | bench, workload |
 | Replay starts in the workload | at least 8 | 14 | bench, workload |
-| Skew within core_clk and ts_clk | 80 ps | core_clk 181.5 ps at SS, 164.7 at TT, 156.5 at FF; ts_clk 10.3 ps at SS | r17 |
-| Insertion delay, core_clk and ts_clk | 350 ps | core_clk 492.0 ps at SS, 405.0 at TT, 360.9 at FF; ts_clk 337.7 ps at SS | r17 |
+| Skew within core_clk and ts_clk | 80 ps | core_clk 148.4 ps at SS, 145.3 at TT, 147.6 at FF; ts_clk 4.1 ps at SS (routed, before the repairs after routing) | r24 |
+| Insertion delay, core_clk and ts_clk | 350 ps | core_clk 391.9 ps at SS, 339.8 at TT, 317.4 at FF; ts_clk 227.7 ps at SS (routed, before the repairs after routing) | r24 |
 | SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 |
 | Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 |
 | Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20), as at the sign-off of r17 | `make function` at commit `b023059` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches (99.6% and 99.1% at the sign-off of r17) | `make function` at commit `b023059` |
-| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean | r18 |
+| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24) | r18, r24 |
 | Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 107,733 with TRIGGER_SLOTS = 8 (107,190 in r17) | synthesis of r20 |
 
 The cell count at the first synthesis was 112,301 with `TRIGGER_SLOTS` at 16
