@@ -72,11 +72,12 @@ holds. The figures of r22 are those of its global route before the setup
 repair, in which it was stopped. r23 is a set of trials of the trunk on
 r20's placement, each taken to a first global route without repair; the
 overflow shown is that of the configuration committed in ``171eeb1``.
-r24 ran the flow of ``171eeb1`` on r22's placement, with the stage after
-routing of ``2a40dea``. Its slack is that of the extracted routed database
-after the setup repair and before the hold passes, its overflow that of
-the first global route, its DRC column the detailed router's count, and its
-area the design area after global routing.
+r24 ran the flow of ``171eeb1`` on the placement of r20 and r22, with the
+stage after routing of ``2a40dea``. Its slack is that of the extracted
+routed database after the setup repair and before the hold passes, its
+overflow that of the first global route, its DRC column the detailed
+router's count, and its area the design area after global routing. It was
+stopped in the route of the nets that those repairs had changed.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

@@ -11,8 +11,9 @@ r24: the branch-driver trunk through routing
 
 r24 ran the flow of ``171eeb1`` (one driver per trunk branch, clock nets on
 M6 and M7) on 8 threads. Its synthesis, floorplan and placement stages were
-those of r22, whose content stamps the flow of ``171eeb1`` found unchanged,
-so the run started at the tree stage.
+those of r22, which had taken them from r20, and the flow of ``171eeb1``
+found their content stamps unchanged, so the run started at the tree
+stage.
 
 2. Tree stage and hold passes
 =============================
@@ -21,21 +22,25 @@ On placement estimates the tree stage put the rx port registers between
 249.3 and 257.5 ps and the tx port registers between 246.3 and 269.8 ps at
 SS (``4_cts_timing.txt``). After the setup stage the worst setup slack at SS
 was -0.6 ps on 3 endpoints. The hold passes before routing added the cells
-below, against r18, whose tree the tool had built.
+below. The r18 column counts the cells of its passes before routing in its
+final database (``doc/hold_buffers.rst``); its local pass ran ahead of the
+scan pass and so took the links into scan inputs too.
 
 ============ ============ ============
 Pass         r18          r24
 ============ ============ ============
-io           -            644
-macro        -            20
-cross        -            2
-scan         -            2,189
-local        4,195        2
+io           666          644
+macro        77           20
+cross        24           2
+scan         753          2,189
+local        3,060        2
+Total        4,580        2,857
 ============ ============ ============
 
-The local pass repairs hold between registers of one tree, so it measures
-the skew within the tree. With the placed trunk it fell from 4,195 cells to
-2 on placement estimates.
+The local pass of r24 repairs hold between registers of one tree in the
+functional mode once the scan inputs are done, so it measures the skew
+within the tree on placement estimates. The local and scan passes together
+added 2,191 cells, against 3,813 in r18.
 
 3. Global routing
 =================
@@ -93,8 +98,9 @@ um routed).
 4. Trials on r24's placement
 ============================
 
-Five changes were tried on 4 threads while r24 ran, each judged as in r23
-on a first global route without repair.
+Four changes of the trunk and two balance steps were tried on 4 threads
+while r24 ran, each judged as in r23 on a first global route without
+repair. The first three are given below.
 
 ======== ============================================== ========== ========= ============ ============
 Trial    Change                                         SS range   SS spread FF spread    tx max (SS)
@@ -122,6 +128,19 @@ in r24), but none of the three trials narrowed the spread:
   the fourth level up to 30 um from their node. 92 of the 256 taps ended
   at the largest size and 70 at the smallest.
 
+The fourth trial (``hgap``) cut each node's loads along the wider side and
+each half across the other axis, at the widest gap between neighbouring
+loads within 15% of the median count, so that a cut in the ring row falls
+at a bank. On its first global route (46.9 minutes, the wide rule dropped
+from 7 nets) it gave the smallest spread so far, 270.6 to 368.3 ps at SS
+(97.8 ps) and 88.5 ps at FF, with the east band's mean (303.8 ps) within
+6 ps of the west band's and one tx register more than 35 ps from the mean.
+Its insertion grew, however: the mean rose to 307.4 ps, and the latest
+register, above the ring, ended a tap of 43 loads whose net was routed over
+297 um for 82.5 um between its pins, most of it on M2 and M3, below the
+clock layers, which was not explained. It was not taken into the flow in
+this run.
+
 Two balance steps were also tried. Sizing down the lowest feeds of early
 taps at the tree stage widened the spread of the tap inputs (155.9 to
 180.3 ps before, 147.8 to 180.3 ps after five rounds): the early tap inputs
@@ -136,9 +155,8 @@ the flow.
 ===================
 
 Detailed routing of r24 ended with no violations after ten iterations (0
-to 9) in
-1 h 42 min on 8 threads, at a peak of 42.5 GB, and the antenna report was
-empty. Its count of violations by iteration is given below, against r20,
+to 9) in 1 h 42 min on 8 threads, at a peak of 42.5 GB, and the antenna
+report was empty. Its count of violations by iteration is given below, against r20,
 whose trunk rule had twice the width on M5 as well and which was stopped in
 its 14th iteration.
 
@@ -250,26 +268,43 @@ The hold passes on the extracted parasitics added the cells below
 so it repairs the data inputs of the chain's flip-flops as well as their
 scan inputs.
 
-============ ==================== ============ ================
-Pass         Endpoints found      New cells    Worst at FF
-============ ==================== ============ ================
-io           21                   6            +7.3 ps
-macro        69                   95           -31.2 ps
-cross        80                   165          -21.1 ps
-scan         14,368               12,866       -76.0 ps
-local        43                   30           -26.8 ps
-============ ==================== ============ ================
+============ ================ ============ ============ ================
+Pass         Endpoints found  New cells    r18 cells    Worst at FF
+============ ================ ============ ============ ================
+io           21               6            9            +7.3 ps
+macro        69               95           1,050        -31.2 ps
+cross        80               165          1            -21.1 ps
+scan         14,368           12,866       1            -76.0 ps
+local        43               30           1,135        -26.8 ps
+============ ================ ============ ============ ================
 
 The endpoints are those within the 20 ps margin of the pass, and the worst
-slack is that of the pass's own class before it ran. Before
-routing the scan pass had added 2,189 cells. After routing the chain links
-see the routed tree's spread, and the pass needed six times as many cells,
-whose legalisation left 25,717 nets to route again.
+slack is that of the pass's own class before it ran. The r18 column counts
+the cells of its passes after routing in its final database. r18's scan
+pass still held scan_en under case analysis, which left every gated
+register of the shift mode untimed, so its links into scan inputs fell to
+the local pass. In r24 the chain links and the capture paths of the test
+mode see the routed tree's spread under scan_clk, and the scan pass needed
+six times the cells that it had added before routing. Their legalisation
+left 25,717 nets to route again.
 
 9. Not done
 ===========
 
-RUN_STATE
+- r24 was stopped in its route of the nets that the repairs after routing
+  had changed (27,116 nets). The first try stopped in its first iteration
+  on pins without an access point:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_script_engine.slot_index\[6\]\[22\]$_SDFF_PP0_/SE does not have access point
+     [ERROR DRT-1231] Pin u_frame_generator.emit_info\[42\]$_SDFFE_PP0P_/SE does not have access point
+
+  The flow then routes those pins' nets again as well, and the second try
+  passed its first iteration with 37,384 violations before it was stopped.
+  r24 has no final database, so there is no sign-off run, no hand-off view,
+  no hold-buffer table and no layout picture of it, and its hold after the
+  passes and its share of hold buffers are not measured.
 
 - The tree misses the project's skew and insertion targets by the margins
   of section 7. The candidates that follow from this run and from the
@@ -277,10 +312,7 @@ RUN_STATE
   wide rule on M6 and M7 (0.160 um), taps cut by ring channel so that no
   tap spans a bank, branch lengths matched at each level and taps sized
   against SS and FF together, and smaller drivers at the lower trunk
-  levels. None of them has been tried on a global route yet. A trial with
-  cuts that alternate their axis and fall at the widest gap near the
-  median count was started on r24's placement and is recorded in the next
-  run's record.
+  levels. None of them has been tried on a global route yet.
 - The setup paths left after global routing run from ``ctl_valid`` of the
   receive decoder and ``free_pointer`` of the retry controller into the
   frame generator's record and sequencer registers (-38.6 ps at SS). They

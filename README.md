@@ -57,10 +57,11 @@ Since r18 one batch of RTL changes and a new clock structure went in:
   these fixes yet.
 
 Run r24 (`runs/r24_branch_trunk_route.rst`) is the first run of this tree
-routed in detail. It ran the flow of `171eeb1` from the placement of r22
-(synthesis of r20, 107,733 cells), with the repair stage of `2a40dea`. The
-hold passes before routing added 2 cells for skew within a tree, against
-4,195 in r18. Global routing read -140.6 ps of setup at SS before its
+routed in detail. It ran the flow of `171eeb1` from the placement of r20,
+which r22 had used too (107,733 cells after synthesis), with the stage
+after routing of `2a40dea`. Before
+routing, the local and scan passes together added 2,191 hold cells against
+3,813 in r18, 2 of them for skew within a tree. Global routing read -140.6 ps of setup at SS before its
 repair and -38.6 ps (129 endpoints) after it, and detailed routing ended
 with no violations after ten iterations. On the extracted parasitics the
 routed design read -83.3 ps of setup at SS (522 endpoints) before the
@@ -68,12 +69,14 @@ repairs and 0.0 ps after the slew, load and setup repair, with hold at FF
 at -82.2 ps (691 endpoints) ahead of the hold passes. Those passes then
 added 6 cells for the ports, 95 for the SRAM pins, 165 across domains,
 12,866 for scan shift and 30 for skew within a tree. The scan pass, which
-repairs in shift mode with scan_en free and so covers the data inputs of
-the chain's flip-flops too, found 14,368 endpoints within its 20 ps margin,
-the worst at -76.0 ps at FF: the routed tree's spread reaches the chain
-links.
+repairs in shift mode with scan_en free and so covers the capture paths of
+the test mode too, found 14,368 endpoints within its 20 ps margin, the
+worst at -76.0 ps at FF: the routed tree's spread reaches the chain links.
+r18's passes after routing had added 2,196 cells, before the shift mode
+timed its gated registers.
 
-The project's clock check on the routed database gives core_clk a skew of
+The project's clock check on the routed database, before the repairs after
+routing, gives core_clk a skew of
 148.4 ps and an insertion delay of 391.9 ps at SS (r17: 181.5 and
 492.0 ps), 145.3 and 339.8 ps at TT, and 147.6 and 317.4 ps at FF, and
 ts_clk passes. The east band and the channel between banks 6 and 7 arrive
@@ -82,10 +85,11 @@ from the east first-level branch wire, which crosses the band above the
 ring row where M6 has no free track, and that wire was routed over 226 um
 for 135 um between its pins (68.3 ps of wire). A ring-row tap also drives
 33 loads on both sides of bank 7, 64.2 ps of wire to its farthest clock
-gate. The trials of r23 and r24 (upper nodes kept out of that band, four
-trunk levels, feed and tap sizing, cuts that alternate their axis) did not
-narrow the spread on global-route parasitics. The candidates that remain
-are in section 4 of the review table and section 8 of the run record.
+gate. Of the trials of r23 and r24 on global-route parasitics, only cuts
+that alternate their axis and fall at the widest gap narrowed the spread
+(97.8 ps at SS against 121.4 ps for r24 at the same stage), and that one
+raised the mean insertion to 307.4 ps. The candidates that remain are in
+section 4 of the review table and section 9 of the run record.
 
 The stage after routing found two faults of the flow, both fixed in
 `2a40dea`. OpenSTA read an internal node of a net named like its driving
@@ -95,7 +99,14 @@ are now renamed before extraction. The routed repair also stopped on
 EST-0104 after the port buffers, which are now inserted before the
 parasitics are estimated.
 
-RESULT_STATE
+r24 was stopped in its route of the 27,116 nets that the
+repairs after routing had changed. The first try had stopped on DRT-1231
+at two scan enable pins, whose nets the second try routes again. r24 has
+therefore no final database, sign-off run, hand-off views or hold-buffer
+table yet. The hold-buffer table in `doc/hold_buffers.rst` is that of the
+r18 final database, written by `make hold-table`, and the layout picture is
+that of r17. The commit of each run is given in the run table,
+`runs/README.rst`.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet.
