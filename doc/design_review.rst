@@ -333,9 +333,11 @@ with the fix.
      - high
      - Open. With the same width on M5 to M7, r20's router reported 816
        Rect Only violations on M5 and 3 on M6 after ten iterations, so the
-       width was kept on M6 and M7 only. A rule of 0.160 um with the bar
-       vias is the candidate if the routed trunk or the kit's deck fails.
-     - Detailed route and sign-off DRC of r24
+       width was kept on M6 and M7 only, and r24's detailed route then
+       ended with no violations. Whether the kit's deck accepts the
+       0.064 um wires is not known until a sign-off DRC of a routed trunk.
+       A rule of 0.160 um with the bar vias is the candidate if it fails.
+     - Detailed route of r24, sign-off DRC
    * - T10
      - The first-level node lies in the band above the ring row, where M6
        has no free track. The east branch routed at twice its length adds
