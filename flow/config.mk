@@ -162,6 +162,7 @@ export HOLD_MARGIN_PS       = 5
 # The passes after routing repair at the slow and fast corners only, and
 # hold at the typical corner missed by 13.3 ps in r17, so they keep more.
 export ECO_HOLD_MARGIN_PS   = 20
+export ECO_FULL_ROUTE_PCT   = 10
 export HOLD_BUFFER_PCT      = 20
 
 # ------------------------------------------------------------------------------

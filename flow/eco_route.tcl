@@ -27,19 +27,25 @@ foreach stage $::env(ECO_STAGES) {
   close $file
 }
 
-# Pins that an earlier try could not reach
-if {[file exists $::env(ECO_ROUTE_PINS)]} {
-  set file [open $::env(ECO_ROUTE_PINS)]
-  foreach name [split [string trim [read $file]] "\n"] {
-    set slash [string last / $name]
-    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    set net   [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    dict set nets [$net getName] $net
-    puts "net [$net getName] of pin $name routed again"
+# In r24 the route of 27,116 changed nets stopped three times on DRT-1231,
+# each time at the scan enable pin of a net that no repair had changed and
+# whose wires were kept, and routing those nets again only moved the stop
+# to another pin. When the repairs changed more than ECO_FULL_ROUTE_PCT of
+# the signal nets, or after such a stop, every signal net is routed again
+# from the new global route, as in the first detailed route.
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+    lappend signal_nets $net
   }
-  close $file
 }
-puts "nets to route again: [dict size $nets]"
+set changed_pct [expr {100.0 * [dict size $nets] / [llength $signal_nets]}]
+if {$::env(ECO_ROUTE_ALL) || $changed_pct > $::env(ECO_FULL_ROUTE_PCT)} {
+  foreach net $signal_nets {
+    dict set nets [$net getName] $net
+  }
+}
+puts [format "nets to route again: %d (%.1f%% of the signal nets changed)" [dict size $nets] $changed_pct]
 
 dict for {name net} $nets {
   set wire [$net getWire]

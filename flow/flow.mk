@@ -220,18 +220,16 @@ endef
 $(foreach index,1 2 3 4 5,$(eval $(call eco_pass,$(word $(index),$(HOLD_CAUSES)),$(word $(index),$(ECO_STAGES)))))
 
 $(BUILD_DIR)/5_4_eco_route.sha: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
-	$(call stamp,$(BUILD_DIR)/$(ECO_LAST).odb flow/setup.tcl flow/eco_route.tcl,$(DRT_VARS))
+	$(call stamp,$(BUILD_DIR)/$(ECO_LAST).odb flow/setup.tcl flow/eco_route.tcl,$(DRT_VARS) ECO_FULL_ROUTE_PCT)
 
 # The router can stop on a pin that it finds no access to (DRT-1231), on a
-# net that no repair changed. That net is then added to the list and the
-# route tried again, up to three times.
-ECO_ROUTE_PINS = $(BUILD_DIR)/5_4_eco_route_pins.txt
+# net that no repair changed. The second try then routes every signal net
+# again (flow/eco_route.tcl).
 $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_4_eco_route.sha
-	rm -f $(ECO_ROUTE_PINS)
-	for try in 1 2 3 ; do \
-	  LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) ECO_INPUT=$(ECO_LAST) ECO_STAGES="$(ECO_STAGES)" ECO_ROUTE_PINS=$(ECO_ROUTE_PINS) \
-	    STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_4_eco_route_$$try.log flow/eco_route.tcl && exit 0 ; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $(BUILD_DIR)/logs/5_4_eco_route_$$try.log | cut -d' ' -f3 >> $(ECO_ROUTE_PINS) || exit 1 ; \
+	for all in 0 1 ; do \
+	  LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) ECO_INPUT=$(ECO_LAST) ECO_STAGES="$(ECO_STAGES)" ECO_ROUTE_ALL=$$all \
+	    STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_4_eco_route_$$all.log flow/eco_route.tcl && exit 0 ; \
+	  grep -q 'DRT-1231' $(BUILD_DIR)/logs/5_4_eco_route_$$all.log || exit 1 ; \
 	done ; exit 1
 
 # ------------------------------------------------------------------------------

@@ -291,20 +291,36 @@ left 25,717 nets to route again.
 9. Not done
 ===========
 
-- r24 was stopped in its route of the nets that the repairs after routing
-  had changed (27,116 nets). The first try stopped in its first iteration
-  on pins without an access point:
+- r24 ended without a final database. Its route of the nets that the
+  repairs after routing had changed (27,116 nets) stopped in the first
+  iteration of the first try on pins without an access point:
 
   .. code-block:: text
 
      [ERROR DRT-1231] Pin u_script_engine.slot_index\[6\]\[22\]$_SDFF_PP0_/SE does not have access point
      [ERROR DRT-1231] Pin u_frame_generator.emit_info\[42\]$_SDFFE_PP0P_/SE does not have access point
 
-  The flow then routes those pins' nets again as well, and the second try
-  passed its first iteration with 37,384 violations before it was stopped.
-  r24 has no final database, so there is no sign-off run, no hand-off view,
-  no hold-buffer table and no layout picture of it, and its hold after the
-  passes and its share of hold buffers are not measured.
+  The flow then routed those pins' nets again as well. The second try
+  ended its first iteration with 42,115 violations and its second with
+  4,224, and stopped in its third on two other scan enable pins:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_retry_controller.g_context\[1\].u_context.queue\[23\]$_DFF_P_/SE does not have access point
+     [ERROR DRT-1231] Pin u_script_engine.slot_index\[0\]\[13\]$_SDFF_PP0_/SE does not have access point
+
+  The third try, with all four nets added, was killed for lack of memory
+  in its first iteration (44.3 GB resident), after two tree trials had
+  been started beside it. The four pins sit on scan enable leaf nets
+  (``scan_enable_leaf_332_net``, ``_417_net``, ``_418_net``,
+  ``_637_net``) that no repair had changed and whose wires were kept, so
+  routing a failing pin's net again only moved the stop to another pin.
+  The route after the repairs now takes every signal net again from its
+  new global route when the repairs changed more than 10% of the signal
+  nets (20.3% in r24) or after a DRT-1231 stop, as in the first detailed
+  route. r24 has no sign-off run, hand-off view, hold-buffer table or
+  layout picture, and its hold after the passes and its share of hold
+  buffers are not measured.
 
 - The tree misses the project's skew and insertion targets by the margins
   of section 7. The candidates that follow from this run and from the
