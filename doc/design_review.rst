@@ -404,3 +404,74 @@ with the fix.
        earlier, which agrees. Smaller drivers at the lower levels are the
        candidate.
      - Feed sizing trial of r24
+
+5. H-tree trunk
+===============
+
+The H-tree trunk with taps of at most 20 leaf drivers (spec 13.2) was
+reviewed before any whole run used it. The review was given the
+requirements, section 13.2 and the floorplan's macro positions, and worked
+the tree through with the platform's wire figures and an SS to FF cell
+delay ratio of about 1.8, so its numbers are estimates. The trials of r25
+(``runs/r25_htree_trials.rst``) are given where they measured the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - H1
+     - The top node at the core centre lies on bank 3 and moves 5.0 um
+       north into the band above the ring row, so the branches to the two
+       east nodes need 82 to 87 um of M6 where M6 has no free track. A
+       branch routed at twice its length adds about 29 ps of wire, or
+       about 67 ps with its rule dropped, to a whole quarter, and wire
+       delay does not shrink at FF as the taps' sizing assumes.
+     - high
+     - Open. In r25 the south-east first-level branch was routed over
+       271 to 287 um for 135 to 139 um without the rule, and with it the
+       spread at SS was 96.6 ps on the global route against 107.4 ps
+       without. Routing the trunk ahead of the signal nets, or steering its
+       east runs north of the band, are the candidates; the installed
+       router gives clock nets no priority.
+     - Clock report on the global route of the next run
+   * - H2
+     - The SRAM clock pins arrive 29 to 42 ps ahead of the register mean,
+       so with a port register 39 ps late a path from a bank sees 81 ps of
+       skew.
+     - medium
+     - No change. The SRAM pins are hung early on purpose to save hold
+       buffers, and every path from and to them is timed with that lead.
+       The skew target is judged over the flip-flop clock pins, and the
+       SRAM pins are listed apart (``flow/checks/clock_tree.tcl``).
+     - ``make check-clock-tree``, macro rows of the clock report
+   * - H3
+     - The plan gives no insertion budget by stage. Seven stages at about
+       45 ps each put the mean near 315 ps at SS, so a register 35 ps late
+       reaches 350 ps.
+     - medium
+     - Open. The tree stage of r25's htree2 read 229.9 ps mean and
+       249.2 ps latest at SS on placement estimates, and htree 328.7 ps
+       latest on its global route. Insertion at most 320 ps and spread at
+       most 60 ps at SS on the tree stage and the global route are the
+       gates before detailed routing.
+     - Clock report at the tree stage and on the global route
+   * - H4
+     - The SRAM lead is chosen at SS. At FF it falls to about 22 ps,
+       while the SRAM models hold 50 ps at every corner.
+     - low
+     - Open, as T15. The macro hold pass counts the cost.
+     - Macro row of the hold-buffer table
+   * - H5
+     - "Moves along the shorter of the two axes" can be read as the core's
+       short axis, which would move two third-level nodes onto one point
+       and a tile node 75.9 um from its tile.
+     - low
+     - Fixed in the text. The node moves along x or y to the nearest
+       point that no macro covers (``free_point`` in
+       ``flow/clock_trunk.tcl``). Six of the 21 nodes move, by 5 to 14 um.
+     - Node positions in the tree stage's log

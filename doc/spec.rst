@@ -813,41 +813,49 @@ Level        Cell                    Placement
 ============ ======================= ======================================================
 Root mux     AO22x2 (clock_mux)      Two rows inside the core below the core_clk pin
 Root driver  BUFx24                  Beside the root mux
-Trunk (84)   BUFx24                  Three levels of four nodes, one driver for each branch
-Taps (64)    BUFx6f to BUFx24        Centre of its share of leaf drivers, sized to balance
+Trunk (84)   BUFx24                  Three levels of an H-tree over the core area, one
+                                     driver for each branch
+Taps (204)   BUFx2 to BUFx24         Centre of a cluster of at most 20 leaf drivers within
+                                     30 um in one tile, sized to balance
 Leaf drivers ICGx3 or BUFx4          Centre of a cluster of at most 16 flip-flops within 20 um
 ============ ======================= ======================================================
 
-The leaf drivers are cut into four quarters of equal count, one cut along the
-wider side of their bounding box and one along the wider side of each half,
-and each quarter twice more into four, which gives 64 taps of about 28 leaf
-drivers each. A tap drives its leaf drivers directly. A trunk node is a
-group of four BUFx24, one for each branch, so that every trunk wire joins
-two points and its delay does not depend on how the router joins branches.
-A node is placed where the Elmore delays of the wires to its children
-differ least, with clock wires taken as M6 at twice the width (5.9 ohm/um
-and 0.176 fF/um), the same figures that every stage of the flow uses to
-estimate clock wires.
-Flip-flops without a clock gate get a leaf buffer of their own cluster, so
-that every flip-flop is exactly one leaf stage below the built tree and the
-gate's delay does not show up as skew. Once the trunk is placed, each tap
-is sized up or down in steps between BUFx6f and BUFx24 until its mean
-flip-flop arrival at SS is within 5 ps of the mean over all taps. The trunk
-and the root driver are fixed in place before any later placement step.
+The trunk is an H-tree over the core area of 328.2 x 162.0 um. The top node
+sits at the centre of the core and each node's children at the centres of
+the four quarters of its box, so that every branch of one level has the same
+length whatever the spread of the sinks: 122.6 um from the top node, 61.3 um
+from the second level, and 30.6 um from the third to the centres of 64 tiles
+of 41.0 x 20.3 um, where the taps are. A node that falls on a macro or its
+halo moves along x or y to the nearest point that no macro covers, which in
+the ring row is a channel. Six of the 21 nodes move, by 5 to 14 um, and the
+top node moves 5 um north of bank 3 into the band above the ring row. A node
+is a group of BUFx24, one for each branch, so that every trunk wire joins
+two points. The trunk that it replaced cut the leaf drivers into quarters of
+equal count, so that its branches differed in length (the east first-level
+branch was 135 um against 59 um for its neighbour), and the balance that its
+node placement computed from estimated wire delays did not survive routing
+(``runs/r24_branch_trunk_route.rst``).
+
+The leaf drivers of a tile are cut into clusters of at most 20 within 30 um
+(width plus height), each with a tap of its own at its centre, so that a
+dense tile does not make its taps late. With one tap for each tile, one tap
+drove 81 leaf drivers and set the latest flip-flop. Once the trunk is
+placed, each tap is sized up or down in steps between BUFx2 and BUFx24 until
+its mean flip-flop arrival at SS is within 5 ps of the mean over all taps,
+for at most ten rounds. The trunk and the root driver are fixed in place
+before any later placement step.
 
 The trunk's branch wires have twice the width and spacing on M6 and M7, and
 every clock net above the leaf level is routed on M6 and M7 only. With M5
 allowed, the router ran most vertical trunk wire on single-width M5 at three
-times the estimated resistance, and on twice-wide M5 trunk wires it left Rect
-Only violations at the vias that it did not clear. The tap nets keep the
-default rule, because the global router drops the rule from one net in each
-extra round while a gcell stays over capacity. The router gives the clock no
-priority over signal nets: in the band above the ring row, M6 has no free
-track between x = 155 and 290 um, and the east first-level branch wire is
-routed over about twice its length there (``runs/r23_trunk_branches.rst``).
-In r24 the router also dropped the rule from that wire, which then took
-68.3 ps of wire at SS after routing and left the east band about 60 ps
-behind the west (``runs/r24_branch_trunk_route.rst``).
+times the estimated resistance, and on twice-wide M5 trunk wires it left
+Rect Only violations at the vias that it did not clear. The tap nets keep
+the default rule. The router gives the clock no priority over signal nets:
+in the band above the ring row, M6 has no free track between x = 155 and 290
+um (``runs/r23_trunk_branches.rst``). Without the wide rule the H-tree's
+south-east first-level branch was routed over 271 um for 139 um there, and
+with it the global router dropped the rule from 12 trunk nets and took 1 h
+28 min against 6 to 8 minutes without it (``runs/r25_htree_trials.rst``).
 
 Yosys gives one clock gate to each enable, and some gates drive over 2,000
 flip-flops. Each gate is cloned once for every cluster of at most 16 of its

@@ -52,51 +52,109 @@ puts "core tree: [llength $gates] clock gates, [llength $ungated] ungated sinks 
 # ------------------------------------------------------------------------------
 # Trunk and root driver
 # ------------------------------------------------------------------------------
-# Taps serve equal shares of the leaf drivers. At each trunk node every
-# branch has a driver of its own, so that each trunk wire joins two points
-# and its delay is that of the wire alone. With one driver for four
-# branches, the router's Steiner tree shared wire between branches, and on
-# the global-route parasitics of r22 the four first-level nodes differed by
-# 55 ps. Each node sits where the wire delays to its children are nearly
-# equal. Returns the node's input pins and its wire delay to the taps.
-proc branch_tree {loads levels name node_cell tap_cell} {
-  if {$levels == 0} {
-    set tap [tree_buffer $name $tap_cell [centre_of $loads] $loads CLOCK]
-    lappend ::clock_trunk_names $name
-    return [list [list [$tap findITerm A]] 0.0]
+# H-tree over the core area. Each node sits at the centre of its box and
+# each child at the centre of one quarter, so that every branch of a level
+# has the same length whatever the sinks' spread. The trunk of r24 cut the
+# loads into quarters of equal count instead, and its branches differed by
+# up to 76 um. At each node every branch has a driver of its own, so that
+# each trunk wire joins two points.
+set ::node_keepouts {}
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::node_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
-  set children {}
-  set index 0
-  foreach quarter [quarters $loads] {
-    if {[llength $quarter] > 0} {
-      set child_name "${name}_$index"
-      lassign [branch_tree $quarter [expr {$levels - 1}] $child_name $node_cell $tap_cell] inputs delay
-      lappend children [list [lindex $inputs 0] $delay $inputs $child_name]
+}
+
+proc blocked {x y} {
+  foreach box $::node_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
     }
-    incr index
   }
-  lassign [balanced_point $children] location delay
+  return 0
+}
+
+# Nearest point along x or y that no macro covers
+proc free_point {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach {dx dy} {-1 0 1 0 0 1 0 -1} {
+      set px [expr {$x + $dx * $step * $dbu}]
+      set py [expr {$y + $dy * $step * $dbu}]
+      set inside [expr {$px >= [$core xMin] && $px <= [$core xMax] && $py >= [$core yMin] && $py <= [$core yMax]}]
+      if {$inside && ![blocked $px $py]} {
+        return [list $px $py]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# A tile's leaf drivers are shared among taps of at most CLOCK_TAP_FANOUT
+# within CLOCK_TAP_DIAMETER, so that a dense tile does not make its taps
+# late. Returns the input pins of the node or of the tile's taps.
+proc htree {loads levels name box node_cell tap_cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$levels == 0} {
+    set inputs {}
+    set index 0
+    foreach cluster [split_sinks $loads $::env(CLOCK_TAP_FANOUT) [expr {$::env(CLOCK_TAP_DIAMETER) * $dbu}]] {
+      set tap_name "${name}_t$index"
+      set tap [tree_buffer $tap_name $tap_cell [centre_of $cluster] $cluster CLOCK]
+      lappend ::clock_trunk_names $tap_name
+      lappend ::clock_tap_nets $tap_name
+      lappend inputs [$tap findITerm A]
+      incr index
+    }
+    return $inputs
+  }
+
+  lassign $box x0 y0 x1 y1
+  set x_mid [expr {($x0 + $x1) / 2}]
+  set y_mid [expr {($y0 + $y1) / 2}]
+  set parts [dict create]
+  foreach load $loads {
+    lassign [sink_location $load] x y
+    dict lappend parts [expr {($x >= $x_mid) * 2 + ($y >= $y_mid)}] $load
+  }
+  set boxes [list [list $x0 $y0 $x_mid $y_mid] [list $x0 $y_mid $x_mid $y1] \
+                  [list $x_mid $y0 $x1 $y_mid] [list $x_mid $y_mid $x1 $y1]]
+  set location [free_point $x_mid $y_mid]
+  puts [format "trunk node %-18s centre (%6.1f, %6.1f) placed at (%6.1f, %6.1f)" $name \
+    [expr {$x_mid / double($dbu)}] [expr {$y_mid / double($dbu)}] \
+    [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   set feeds {}
-  foreach child $children {
-    set feed_name "[lindex $child 3]_feed"
-    set feed [tree_buffer $feed_name $node_cell $location [lindex $child 2] CLOCK]
-    lappend ::clock_trunk_names $feed_name
+  foreach index {0 1 2 3} {
+    if {![dict exists $parts $index]} {
+      continue
+    }
+    set child_name "${name}_$index"
+    set inputs [htree [dict get $parts $index] [expr {$levels - 1}] $child_name [lindex $boxes $index] \
+      $node_cell $tap_cell]
+    set feed [tree_buffer "${child_name}_feed" $node_cell $location $inputs CLOCK]
+    lappend ::clock_trunk_names "${child_name}_feed"
     lappend feeds [$feed findITerm A]
   }
-  return [list $feeds $delay]
+  return $feeds
 }
 
 set ::clock_trunk_names {}
-lassign [branch_tree [concat $gates $leaf_inputs] $::env(CLOCK_TRUNK_LEVELS) clock_trunk \
-  $::env(CLOCK_TRUNK_BUFFER) [lindex $::env(CLOCK_TAP_BUFFERS) end-1]] trunk_inputs trunk_delay
-set ::clock_tap_nets [lsearch -all -inline -regexp $::clock_trunk_names \
-  "^clock_trunk(_\\d){$::env(CLOCK_TRUNK_LEVELS)}\$"]
+set ::clock_tap_nets {}
+set core [$block getCoreArea]
+set trunk_inputs [htree [concat $gates $leaf_inputs] $::env(CLOCK_TRUNK_LEVELS) clock_trunk \
+  [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
+  $::env(CLOCK_TRUNK_BUFFER) [lindex $::env(CLOCK_TAP_BUFFERS) end-1]]
 
 set root_driver [tree_buffer clock_root $::env(CLOCK_ROOT_BUFFER) [$mux_cell getLocation] $trunk_inputs CLOCK]
 [$root_driver findITerm A] connect $root_net
 lappend ::clock_trunk_names clock_root
-puts [format "core tree: %d taps, %d trunk buffers, %.1f ps of wire delay from the top node to every tap" \
-  [llength $::clock_tap_nets] [llength $::clock_trunk_names] $trunk_delay]
+puts [format "core tree: %d taps, %d trunk buffers" [llength $::clock_tap_nets] [llength $::clock_trunk_names]]
 
 # The trunk is fixed in place once its taps have their final size.
 proc fix_trunk {status} {
@@ -173,7 +231,7 @@ proc tap_arrival {tap_name} {
 
 proc balance_taps {limit} {
   set sizes $::env(CLOCK_TAP_BUFFERS)
-  for {set round 0} {$round < 6} {incr round} {
+  for {set round 0} {$round < $::env(CLOCK_TAP_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
     foreach tap $::clock_tap_nets {

@@ -39,6 +39,7 @@ r22   dc4c90c    global route       -357.6      -98.70        -107.7 69        -
 r23   171eeb1    clock tree trials  -           -             -      240       -     -              ``r23_trunk_branches.rst``
 r24   171eeb1    repairs after      0.0         0             -82.2  294       0     30,676         ``r24_branch_trunk_route.rst``
                  routing
+r25   1688499    clock tree trials  -           -             -      -         -     -              ``r25_htree_trials.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -76,8 +77,12 @@ r24 ran the flow of ``171eeb1`` on the placement of r20 and r22, with the
 stage after routing of ``2a40dea``. Its slack is that of the extracted
 routed database after the setup repair and before the hold passes, its
 overflow that of the first global route, its DRC column the detailed
-router's count, and its area the design area after global routing. It was
-stopped in the route of the nets that those repairs had changed.
+router's count, and its area the design area after global routing. Its
+route of the nets that those repairs had changed stopped three times (twice
+on DRT-1231, then for lack of memory), so it has no final database. r25 is
+a set of H-tree trials on the same placement, with the flow of ``1688499``
+and each trial's changes, judged on the placement estimate and a first
+global route without repair.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

@@ -42,13 +42,16 @@ Since r18 one batch of RTL changes and a new clock structure went in:
   slots that fire on one frame is held at 65,535 (spec 7.2), which the run
   `faults` now tests.
 - The core clock tree's upper part is placed by script (spec 13.2): the
-  root mux and a root driver at the pin, three levels of trunk nodes with
-  one BUFx24 for each branch, and 64 sized taps that drive the clock gates
-  and leaf buffers directly. The clock nets above the leaf level run on M6
-  and M7, with twice the width and spacing on the branch wires. The
-  structure was reviewed before use (`doc/design_review.rst`, section 3)
-  and again, after its branch drivers were added, once run r24 had started
-  from it (section 4). Most findings of that second review are open.
+  root mux and a root driver at the pin, a three-level H-tree of BUFx24
+  over the core area with one driver for each branch, so that the branches
+  of one level have equal length, and 204 sized taps, each driving at most
+  20 clock gates and leaf buffers within 30 um. The clock nets above the
+  leaf level run on M6 and M7, with twice the width and spacing on the
+  branch wires. The H-tree replaced the trunk of r24, whose quarters of
+  equal count gave branches of unequal length. Trials of it on r24's
+  placement are in `runs/r25_htree_trials.rst`, and it has not yet been
+  taken through a whole run. Its review is in `doc/design_review.rst`,
+  section 5. The trunk of r24 was reviewed in sections 3 and 4.
 - scan_en is a planned buffer tree (`flow/scan_enable_tree.tcl`) in place
   of the chain, 108 buffers deep, that the repair had built.
 - The flow times the hand-off Liberty views on the extracted parasitics
@@ -99,14 +102,27 @@ are now renamed before extraction. The routed repair also stopped on
 EST-0104 after the port buffers, which are now inserted before the
 parasitics are estimated.
 
-r24 was stopped in its route of the 27,116 nets that the
-repairs after routing had changed. The first try had stopped on DRT-1231
-at two scan enable pins, whose nets the second try routes again. r24 has
-therefore no final database, sign-off run, hand-off views or hold-buffer
-table yet. The hold-buffer table in `doc/hold_buffers.rst` is that of the
-r18 final database, written by `make hold-table`, and the layout picture is
-that of r17. The commit of each run is given in the run table,
-`runs/README.rst`.
+r24 ended without a final database. Its route of the 27,116 nets that the
+repairs after routing had changed stopped twice on DRT-1231, each time at
+the scan enable pin of a net that no repair had changed, and its third try
+was killed for lack of memory when two tree trials were started beside it.
+Since `cd8dfbe` that route takes every signal net again when the repairs
+changed more than 10% of them (20.3% in r24) or after a DRT-1231 stop. r24
+has no sign-off run, hand-off views or hold-buffer table. The hold-buffer
+table in `doc/hold_buffers.rst` is that of the r18 final database, written
+by `make hold-table`, and the layout picture is that of r17. The commit of
+each run is given in the run table, `runs/README.rst`.
+
+The H-tree trials of r25 ran on r24's placement to a first global route.
+With the wide rule and one tap for each of 64 tiles, core_clk spread over
+232.1 to 328.7 ps at SS (96.6 ps) and 80.4 ps at FF, with every port
+register within 35 ps of the mean, against 233.4 to 354.7 ps (121.4 ps)
+for r24 at the same stage. The global router dropped the rule from 12
+trunk nets and took 1 h 28 min. Without the rule it took 8 minutes, but the
+south-east first-level branch was routed over twice its length across the
+band above the ring row and the spread grew to 107.4 ps. The flow takes the
+H-tree with taps of at most 20 leaf drivers (40.0 ps at the tree stage,
+against 49.6 ps for r24), whose global route has not been measured.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet.
