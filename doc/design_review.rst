@@ -433,12 +433,15 @@ delay ratio of about 1.8, so its numbers are estimates. The trials of r25
        delay does not shrink at FF as the taps' sizing assumes.
      - high
      - Open. In r25 the south-east first-level branch was routed over
-       271 to 287 um for 135 to 139 um without the rule, and with it the
-       spread at SS was 96.6 ps on the global route against 107.4 ps
-       without. Routing the trunk ahead of the signal nets, or steering its
-       east runs north of the band, are the candidates; the installed
-       router gives clock nets no priority.
-     - Clock report on the global route of the next run
+       271 to 287 um for 135 to 139 um without the rule. In r26, with the
+       rule, it kept its length and the spread at SS was 78.0 ps on the
+       first global route, but the route took 71 minutes and the rule was
+       dropped from 11 trunk nets, the north-east branch then taking
+       229.7 um for 116.9 um. With M4 and M5 open to the clock (r27) the
+       detour grew to 284 and 339 um. The band takes 67 to 81% of the M6
+       tracks, so a trunk whose horizontal runs lie in the top rows and
+       whose drops run on M7 is the candidate (r27, comb trials).
+     - Clock report on the global route of r26 and r27
    * - H2
      - The SRAM clock pins arrive 29 to 42 ps ahead of the register mean,
        so with a port register 39 ps late a path from a bank sees 81 ps of
@@ -458,7 +461,8 @@ delay ratio of about 1.8, so its numbers are estimates. The trials of r25
        249.2 ps latest at SS on placement estimates, and htree 328.7 ps
        latest on its global route. Insertion at most 320 ps and spread at
        most 60 ps at SS on the tree stage and the global route are the
-       gates before detailed routing.
+       gates before detailed routing. r26 met the insertion gate on its
+       global route (302.9 ps latest) and missed the spread gate (78.0 ps).
      - Clock report at the tree stage and on the global route
    * - H4
      - The SRAM lead is chosen at SS. At FF it falls to about 22 ps,

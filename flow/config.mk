@@ -163,9 +163,11 @@ export MACRO_GATE_DELAY_PS  = 50
 # bars them with its *xp* pattern.
 export HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_MARGIN_PS       = 5
-# The passes after routing repair at the slow and fast corners only, and
-# hold at the typical corner missed by 13.3 ps in r17, so they keep more.
-export ECO_HOLD_MARGIN_PS   = 20
+# The passes after routing repair at the slow and fast corners only. On
+# r24's routed parasitics no endpoint within 20 ps of a hold miss was worse
+# at TT than at FF (runs/r26_htree_route.rst), so the margin covers only the
+# placement estimate of the nets that a pass creates.
+export ECO_HOLD_MARGIN_PS   = 10
 export ECO_FULL_ROUTE_PCT   = 10
 export HOLD_BUFFER_PCT      = 20
 

@@ -40,6 +40,8 @@ r23   171eeb1    clock tree trials  -           -             -      240       -
 r24   171eeb1    repairs after      0.0         0             -82.2  294       0     30,676         ``r24_branch_trunk_route.rst``
                  routing
 r25   1688499    clock tree trials  -           -             -      -         -     -              ``r25_htree_trials.rst``
+r26   48f417b    global route       -92.2       -0.89         -28.5  323       -     30,678         ``r26_htree_route.rst``
+r27   48f417b    clock tree trials  -           -             -      -         -     -              ``r27_comb_trials.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -82,7 +84,12 @@ route of the nets that those repairs had changed stopped three times (twice
 on DRT-1231, then for lack of memory), so it has no final database. r25 is
 a set of H-tree trials on the same placement, with the flow of ``1688499``
 and each trial's changes, judged on the placement estimate and a first
-global route without repair.
+global route without repair. r26 ran the flow of ``48f417b`` from the tree
+stage on the same placement, with the hold margin after routing of its
+record. Its figures are those after global routing and its repair, with
+the overflow of the first route and the design area of the same report.
+r27 is a set of trunk trials beside r26 on the same placement, judged as
+r25's.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

@@ -14,118 +14,11 @@ pairs along the south edge with their 24 um channels, the descriptor and
 regfile macros at the north edge, flip-flops in blue, other cells in grey and
 the upper power straps in brown.
 
-## Status
-
-The design is **not signed off**. The RTL is frozen (section 13.1 of the
-specification), with the outline fixed at a core of 328.212 x 162.000 um
-inside a 2.16 um margin, a die of 332.532 x 166.320 um (55,306.7 um2).
-
-The latest whole sign-off is that of run r18 (`runs/r18_eco_route.rst`),
-the route after the repairs of r17 with every net routed. It failed on
-slack (setup at SS -203.3 ps, hold in shift mode -42.3 ps), electrical
-(536 pins over slew at SS), clocks (port skew 102.9 ps at SS) and the
-project's clock check (core_clk skew 181.5 ps and insertion 492.0 ps at SS
-in r17). Every miss stands in `signoff/pending` with its figure and cause.
-
-Since r18 one batch of RTL changes and a new clock structure went in:
-
-- The transmit arbiter keeps its own registers of the replay state, loaded
-  from the next states of the retry controller and the read window, and
-  `tx_data` loads in every cycle without a clock gate (spec 8.1). In r18
-  `replay_running` reached the tx gate clone enables through about twenty
-  cells and set setup at SS.
-- A START while the generator still holds a SEND or a frame of the last
-  script waits until the generator is idle (spec 7.1). Before, a frame that
-  a NAK cut and restored, or the new script's first frame, could leave with
-  the wrong payload; the run `stop_and_free` tests both orders and the case
-  after HALT, and fails on the old RTL. The summed pause-storm count of
-  slots that fire on one frame is held at 65,535 (spec 7.2), which the run
-  `faults` now tests.
-- The core clock tree's upper part is placed by script (spec 13.2): the
-  root mux and a root driver at the pin, a three-level H-tree of BUFx24
-  over the core area with one driver for each branch, so that the branches
-  of one level have equal length, and 204 sized taps, each driving at most
-  20 clock gates and leaf buffers within 30 um. The clock nets above the
-  leaf level run on M6 and M7, with twice the width and spacing on the
-  branch wires. The H-tree replaced the trunk of r24, whose quarters of
-  equal count gave branches of unequal length. Trials of it on r24's
-  placement are in `runs/r25_htree_trials.rst`, and it has not yet been
-  taken through a whole run. Its review is in `doc/design_review.rst`,
-  section 5. The trunk of r24 was reviewed in sections 3 and 4.
-- scan_en is a planned buffer tree (`flow/scan_enable_tree.tcl`) in place
-  of the chain, 108 buffers deep, that the repair had built.
-- The flow times the hand-off Liberty views on the extracted parasitics
-  and leaves every pin open in the LEF abstract, after `make check-views`
-  found both faults in the views of r18. No view has been written with
-  these fixes yet.
-
-Run r24 (`runs/r24_branch_trunk_route.rst`) is the first run of this tree
-routed in detail. It ran the flow of `171eeb1` from the placement of r20,
-which r22 had used too (107,733 cells after synthesis), with the stage
-after routing of `2a40dea`. Before
-routing, the local and scan passes together added 2,191 hold cells against
-3,813 in r18, 2 of them for skew within a tree. Global routing read -140.6 ps of setup at SS before its
-repair and -38.6 ps (129 endpoints) after it, and detailed routing ended
-with no violations after ten iterations. On the extracted parasitics the
-routed design read -83.3 ps of setup at SS (522 endpoints) before the
-repairs and 0.0 ps after the slew, load and setup repair, with hold at FF
-at -82.2 ps (691 endpoints) ahead of the hold passes. Those passes then
-added 6 cells for the ports, 95 for the SRAM pins, 165 across domains,
-12,866 for scan shift and 30 for skew within a tree. The scan pass, which
-repairs in shift mode with scan_en free and so covers the capture paths of
-the test mode too, found 14,368 endpoints within its 20 ps margin, the
-worst at -76.0 ps at FF: the routed tree's spread reaches the chain links.
-r18's passes after routing had added 2,196 cells, before the shift mode
-timed its gated registers.
-
-The project's clock check on the routed database, before the repairs after
-routing, gives core_clk a skew of
-148.4 ps and an insertion delay of 391.9 ps at SS (r17: 181.5 and
-492.0 ps), 145.3 and 339.8 ps at TT, and 147.6 and 317.4 ps at FF, and
-ts_clk passes. The east band and the channel between banks 6 and 7 arrive
-about 60 ps after the west band. The global router dropped the wide rule
-from the east first-level branch wire, which crosses the band above the
-ring row where M6 has no free track, and that wire was routed over 226 um
-for 135 um between its pins (68.3 ps of wire). A ring-row tap also drives
-33 loads on both sides of bank 7, 64.2 ps of wire to its farthest clock
-gate. Of the trials of r23 and r24 on global-route parasitics, only cuts
-that alternate their axis and fall at the widest gap narrowed the spread
-(97.8 ps at SS against 121.4 ps for r24 at the same stage), and that one
-raised the mean insertion to 307.4 ps. The candidates that remain are in
-section 4 of the review table and section 9 of the run record.
-
-The stage after routing found two faults of the flow, both fixed in
-`2a40dea`. OpenSTA read an internal node of a net named like its driving
-buffer (`clock_leaf_767:24`) as a pin of that buffer and dropped the
-parasitics of 2,418 nets of the clock and scan enable trees, so those nets
-are now renamed before extraction. The routed repair also stopped on
-EST-0104 after the port buffers, which are now inserted before the
-parasitics are estimated.
-
-r24 ended without a final database. Its route of the 27,116 nets that the
-repairs after routing had changed stopped twice on DRT-1231, each time at
-the scan enable pin of a net that no repair had changed, and its third try
-was killed for lack of memory when two tree trials were started beside it.
-Since `cd8dfbe` that route takes every signal net again when the repairs
-changed more than 10% of them (20.3% in r24) or after a DRT-1231 stop. r24
-has no sign-off run, hand-off views or hold-buffer table. The hold-buffer
-table in `doc/hold_buffers.rst` is that of the r18 final database, written
-by `make hold-table`, and the layout picture is that of r17. The commit of
-each run is given in the run table, `runs/README.rst`.
-
-The H-tree trials of r25 ran on r24's placement to a first global route.
-With the wide rule and one tap for each of 64 tiles, core_clk spread over
-232.1 to 328.7 ps at SS (96.6 ps) and 80.4 ps at FF, with every port
-register within 35 ps of the mean, against 233.4 to 354.7 ps (121.4 ps)
-for r24 at the same stage. The global router dropped the rule from 12
-trunk nets and took 1 h 28 min. Without the rule it took 8 minutes, but the
-south-east first-level branch was routed over twice its length across the
-band above the ring row and the spread grew to 107.4 ps. The flow takes the
-H-tree with taps of at most 20 leaf drivers (40.0 ps at the tree stage,
-against 49.6 ps for r24), whose global route has not been measured.
+## Targets
 
 The targets of the specification against what has been measured are listed
-below. A dash means that no run has measured it yet.
+below. A dash means that no run has measured it yet. The run of each figure
+is listed in `runs/README.rst` with its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -148,6 +41,63 @@ below. A dash means that no run has measured it yet.
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches (99.6% and 99.1% at the sign-off of r17) | `make function` at commit `b023059` |
 | Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24) | r18, r24 |
 | Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 107,733 with TRIGGER_SLOTS = 8 (107,190 in r17) | synthesis of r20 |
+
+## Status
+
+The design is **not signed off**. The RTL is frozen (section 13.1 of the
+specification), with the outline fixed at a core of 328.212 x 162.000 um
+inside a 2.16 um margin, a die of 332.532 x 166.320 um (55,306.7 um2).
+
+The last whole sign-off is that of run r18 (`runs/r18_eco_route.rst`). It
+failed on slack (setup at SS -203.3 ps, hold in shift mode -42.3 ps),
+electrical (536 pins over slew at SS), clocks (port skew 102.9 ps at SS)
+and the project's clock check (core_clk skew 181.5 ps and insertion
+492.0 ps at SS in r17). Every miss stands in `signoff/pending` with its
+figure and cause.
+
+Since r18 the following went in, and no whole run has signed off with them
+yet:
+
+- The transmit arbiter keeps its own registers of the replay state, and
+  `tx_data` loads in every cycle without a clock gate (spec 8.1), which
+  takes `replay_running` off the tx gate enables that set setup in r18.
+- A START while the generator still holds a SEND or a frame of the last
+  script waits until the generator is idle (spec 7.1), and the summed
+  pause-storm count of slots that fire on one frame is held at 65,535
+  (spec 7.2). The bench runs `stop_and_free` and `faults` test both.
+- The core clock tree's upper part is placed by script (spec 13.2): the
+  root mux and a root driver at the pin, a three-level H-tree of BUFx24
+  over the core area with equal branches per level, and 204 sized taps of
+  at most 20 clock gates and leaf buffers each, with twice the width and
+  spacing on the branch wires. Its review is in `doc/design_review.rst`,
+  section 5.
+- scan_en is a planned buffer tree (`flow/scan_enable_tree.tcl`).
+- The hand-off Liberty views are timed on the extracted parasitics, and
+  the LEF abstract leaves every pin open, after `make check-views` found
+  both faults in the views of r18.
+- The hold passes after routing keep 10 ps of margin in place of 20 ps,
+  since on r24's routed parasitics no endpoint near a hold miss was worse
+  at TT than at FF (`runs/r26_htree_route.rst`, section 5).
+
+Run r26 (`runs/r26_htree_route.rst`) takes all of them through routing with
+the flow of `48f417b`, from the placement of r20 (107,733 cells after
+synthesis). On its first global route core_clk spreads over 224.9 to
+302.9 ps at SS (78.0 ps) and 65.7 ps at FF, against 121.4 ps for r24 at the
+same stage, with every port register within 35 ps of the mean. The global
+route took 71 minutes, and the router dropped the wide rule from 11 trunk
+nets. After the setup repair on global-route parasitics, setup at SS reads
+-92.2 ps on 38 endpoints, 32 of them from `u_retry_controller.ack_applied`
+into the frame generator's frame record. r26 has no final database yet, so
+it has no sign-off, hand-off views or hold-buffer table. The hold-buffer
+table in `doc/hold_buffers.rst` is that of r18's final database, and the
+layout picture is that of r17.
+
+The last routed clock figures are those of r24 (`runs/r24_branch_trunk_route.rst`),
+whose trunk the H-tree replaced: core_clk skew 148.4 ps and insertion
+391.9 ps at SS on its routed database. Trials beside r26 (`runs/r27_comb_trials.rst`)
+showed that the band above the ring row has no free horizontal track for
+clock wire, and that a trunk whose horizontal runs lie in the top rows
+routes straight without any rule, in under eight minutes.
 
 The cell count at the first synthesis was 112,301 with `TRIGGER_SLOTS` at 16
 and 110,295 with it at 8 (r04), the accepted value nearest the estimate. The
