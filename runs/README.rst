@@ -40,7 +40,7 @@ r23   171eeb1    clock tree trials  -           -             -      240       -
 r24   171eeb1    repairs after      0.0         0             -82.2  294       0     30,676         ``r24_branch_trunk_route.rst``
                  routing
 r25   1688499    clock tree trials  -           -             -      -         -     -              ``r25_htree_trials.rst``
-r26   48f417b    global route       -92.2       -0.89         -28.5  323       -     30,678         ``r26_htree_route.rst``
+r26   48f417b    detailed route     -92.2       -0.89         -28.5  323       0     30,678         ``r26_htree_route.rst``
 r27   48f417b    clock tree trials  -           -             -      -         -     -              ``r27_comb_trials.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
@@ -87,7 +87,8 @@ and each trial's changes, judged on the placement estimate and a first
 global route without repair. r26 ran the flow of ``48f417b`` from the tree
 stage on the same placement, with the hold margin after routing of its
 record. Its figures are those after global routing and its repair, with
-the overflow of the first route and the design area of the same report.
+the overflow of the first route and the design area of the same report;
+its detailed route ended with no violations.
 r27 is a set of trunk trials beside r26 on the same placement, judged as
 r25's.
 

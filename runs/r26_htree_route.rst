@@ -114,6 +114,23 @@ unmeasured.
 
 Detailed routing was held by SIGSTOP for 29 minutes soon after its start,
 while trials of r27 finished, so that their memory did not meet its peak.
+Its iterations ran slower than r24's, from more violations:
+
+========== ========== ========== ==============
+Iteration  r24        r26        r26 time
+========== ========== ========== ==============
+0          46,544     61,901     41 min 43 s
+1          16,321     18,427     50 min 38 s
+========== ========== ========== ==============
+
+The first iteration peaked at 42.4 GB. The iteration-0 violations of r26
+were mostly end-of-line keep-out, shorts and spacing on M2 to M4 (14,589
+eolKeepOut and 5,731 shorts on M2), and 341 Rect Only on M6, where the
+trunk's rule holds. Where they lie was not read.
+The route ended with no violations after 26 iterations (0 to 25) in
+2 h 56 min, at a peak of 42.6 GB (``5_2_route.odb``). The stages after
+routing had only begun when this record was written, and no figure of the
+routed database has been read yet.
 
 5. Hold margin after routing
 ============================

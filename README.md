@@ -87,8 +87,9 @@ same stage, with every port register within 35 ps of the mean. The global
 route took 71 minutes, and the router dropped the wide rule from 11 trunk
 nets. After the setup repair on global-route parasitics, setup at SS reads
 -92.2 ps on 38 endpoints, 32 of them from `u_retry_controller.ack_applied`
-into the frame generator's frame record. r26 has no final database yet, so
-it has no sign-off, hand-off views or hold-buffer table. The hold-buffer
+into the frame generator's frame record. Its detailed route ended with no violations after 26 iterations in
+2 h 56 min. The stages after routing had not run when this was written, so
+r26 has no final database, and it has no sign-off, hand-off views or hold-buffer table. The hold-buffer
 table in `doc/hold_buffers.rst` is that of r18's final database, and the
 layout picture is that of r17.
 
