@@ -57,7 +57,8 @@ ignored. ``tx_valid`` is low in every cycle that carries no word, and
 Registers are 32 bits wide at 16-bit word addresses and are reached through
 the register ring (section 10 of the specification). A read of an unmapped
 address returns 0, and a write to one is acknowledged and ignored. Read-only
-registers ignore writes.
+registers ignore writes. Bits outside a register's fields read 0 and ignore
+writes, and CONTROL reads 0.
 
 2.2 Map
 -------
@@ -70,9 +71,11 @@ Address         Name                 Access Reset        Fields
 0x0000          ID                   RO     0x434C4C52   Block identifier
 0x0001          CONTROL              WO     0            [0] START, [1] STOP, [2] CLEAR_STATS,
                                                          each acts when written as 1
-0x0002          STATUS               RO     0            [0] running, [1] fault, [2] replay active,
-                                                         [3] paused, [4] memory write held,
-                                                         [14:8] script address
+0x0002          STATUS               RO     0            [0] running, [1] fault (set until the next
+                                                         START), [2] replay active, [3] paused,
+                                                         [4] memory write held, [14:8] script
+                                                         address (of the HALT after a HALT, of the
+                                                         bad instruction after an unknown opcode)
 0x0003          ACK_TIMEOUT          RW     4096         [19:0] cycles, 0 turns the timer off
 0x0004          CREDIT_ENABLE        RW     0            [7:0] credit check per class
 0x0005          PAUSE_QUANTA         RW     0x0100       [15:0] pause time of pause-storm frames
@@ -84,8 +87,9 @@ Address         Name                 Access Reset        Fields
 0x0100 + 2k     STAT_LOW k           RO     0            Low half of counter k, takes the snapshot
 0x0101 + 2k     STAT_HIGH k          RO     0            High half of the snapshot
 0x0200 + 8s     SLOT_INDEX s         RW     0            [31:0] frame index
-0x0201 + 8s     SLOT_CONTROL s       RW     0            [0] armed, [2:1] action, [3] fired
-                                                         (write 0 to clear), [31:16] storm frames
+0x0201 + 8s     SLOT_CONTROL s       RW     0            [0] armed, [2:1] action, [3] fired (a
+                                                         write of 0 clears it, a write of 1 leaves
+                                                         it), [31:16] storm frames
 0x0202 + 8s     SLOT_STAMP_NS s      RO     0            Nanoseconds of the last firing
 0x0203 + 8s     SLOT_STAMP_SEC s     RO     0            Seconds, bits 31 to 0
 0x0204 + 8s     SLOT_STAMP_SEC_HIGH  RO     0            [15:0] seconds, bits 47 to 32
@@ -112,6 +116,7 @@ engine runs or a template load is under way           unchanged
 Core read of a memory row during a granted ring       Cannot happen: the grant holds off start
 write                                                 and template loads until the write is done
 CONTROL.START while a memory write is held            Refused with error code 2
+CONTROL.START while the engine runs                   Acknowledged and ignored
 Ring read of script or template memory                Served after the engine's and loader's
                                                       reads of that cycle
 CLEAR_STATS in the cycle of a counter increment       The clear wins and the increment is lost
@@ -144,6 +149,7 @@ descriptor read                                       as an ACK (section 5.2 of 
 Good DATA and link control word due in one cycle      One pending word, updated in place
 Ring request for this node while one is outstanding   Turned into an error response, code 1
 core_rst_n during a ring request                      Error response, code 3
+Ring request for this node while core_rst_n is held   Error response, code 3
 ring_rst_n during a ring request                      The request is dropped and no response is
                                                       sent
 ts_rst_n during a time-stamp                          The time-stamp reads zero time plus phase

@@ -208,9 +208,10 @@ The payload is PRBS31 (x^31 + x^28 + 1). The generator state is 31 bits
 S[30:0], where S[i] is the bit sent i+1 bits ago, and each new bit is
 S[27] xor S[30]. A payload word takes the next 512 bits of the sequence, bit k
 of the word being the k-th bit produced, so lane j holds bits 8j to 8j+7 with
-the earliest in bit 0. The generator advances 512 bits for every payload word,
-including a partial last word. The state is set to the ``PRBS_SEED`` register
-when the script engine starts (section 7.1), and it runs on across frames.
+the earliest in bit 0. The state advances 512 bits for every word after the
+first, a last word that holds only FCS bytes (L = 64k + 1 to 64k + 4)
+included. It is set to the ``PRBS_SEED`` register when the script engine
+starts (section 7.1), and it runs on across frames.
 
 3.3 Link control frame
 ----------------------
@@ -250,7 +251,8 @@ quantum is one core cycle (512 bit times at the word rate).
 3.5 Received frames
 -------------------
 
-The receive decoder classifies each frame at its eop word as given below.
+The receive decoder classifies each frame at its eop word by Ethertype, opcode
+and length alone, as given below.
 
 ============================ ================================================================
 Frame                        Action
@@ -263,6 +265,8 @@ Other good frame             Counted in ``rx_other_frames`` and ignored
 ============================ ================================================================
 
 A CONTROL or PAUSE frame that is not exactly one word is counted as other.
+The addresses and the bits given as zero in sections 3.2 to 3.4 are not
+checked.
 
 4. Transmit path
 ================
@@ -302,8 +306,9 @@ one.
 
 The word is also pending after core reset, and it becomes pending again when
 none has been sent for ``ACK_TIMEOUT`` cycles (never when the register is 0).
-Without this refresh, a lost word that returned credit would strand both ends
-when no frame is left to send.
+When ``ACK_TIMEOUT`` is written below the count already reached, the refresh
+acts at once. Without this refresh, a lost word that returned credit would
+strand both ends when no frame is left to send.
 
 4.3 Frame generator
 -------------------
@@ -361,9 +366,11 @@ PAUSE_STORM After the frame, the given number of PAUSE frames are sent back to
 STAMP       Only the time-stamp is taken
 =========== ===================================================================
 
-Every firing records the core-side time-stamp of the frame's start in the
-slot. A slot fires at most once per arming. If its frame is cut by a replay,
-the action is lost with it, and the regenerated frame is sent without it.
+Every firing records in the slot the core-side time-stamp as it stands in
+the cycle in which the generator starts the frame. When nothing holds the
+frame back, that cycle is 6 cycles ahead of its first word at the east port.
+A slot fires at most once per arming. If its frame is cut by a replay, the
+action is lost with it, and the regenerated frame is sent without it.
 
 A received PAUSE frame stops new frames from starting for its pause time,
 counted in core cycles from the cycle after its eop word is decoded. A new
@@ -378,7 +385,11 @@ not stopped.
 
 The retry controller holds every frame from its entry to its acknowledgement.
 The window is the range of sequence numbers from ``oldest`` to ``next`` (not
-included). A frame enters the window when its eop word is written to the ring.
+included). A frame enters the window when its eop word is written to the ring,
+and ``next`` counts it from the cycle T in which that word is at the east port.
+A NAK of the frame therefore finds it below ``next`` at its descriptor read
+(section 8.1) when the NAK's eop word is at the west port in cycle T - 2 or
+later.
 Sequence number n uses descriptor entry n mod 512, which holds its ring
 offset (15 bits), length (14 bits), class (3 bits) and two flags. The window
 holds at most 512 frames, counted from the oldest frame whose descriptor and
@@ -474,6 +485,8 @@ New frames resume in the cycle after the last replayed word.
 The ACK timer counts core cycles while the window holds a frame and no replay
 runs. It restarts on every acknowledgement that moves oldest and at the end of
 every replay. When it reaches ``ACK_TIMEOUT`` a replay from oldest starts.
+When ``ACK_TIMEOUT`` is written below the count already reached, the timeout
+acts at once.
 
 6. Replay ring
 ==============
@@ -521,25 +534,31 @@ outputs registered, and the 80 bytes rotated to the 64 needed in two stages.
 
 The script memory holds 128 instructions of 64 bits. The engine runs from
 address 0 when ``CONTROL.START`` is written and stops at HALT or on
-``CONTROL.STOP``. The instruction set is given below. Fields not named are
-zero.
+``CONTROL.STOP``. The script address wraps from 127 to 0 when no HALT ends the
+script. The instruction set is given below, with the opcode in bits [63:60].
+Fields not named are zero.
 
 ======== ======= ==================================================================================
 Opcode   Name    Fields and action
 ======== ======= ==================================================================================
 0x0      HALT    Stops the engine
 0x1      SEND    [59:44] count (1 to 65,535 frames), [43:30] length, [29:26] template, [25:23]
-                 class, [22] alternate (odd frames use template + 1), [21:8] length step.
-                 After each frame the length grows by the step, and a length over 9,216 has
-                 9,153 taken off. Lengths below 64 are sent as 64. The engine moves on when
-                 the generator has taken the instruction
+                 class, [22] alternate (frames 1, 3, 5 and so on of the SEND, counted from
+                 0, use template + 1 modulo 16), [21:8] length step. After each frame the
+                 length grows by the step. A length over 9,216, the instruction's own first
+                 length included, has 9,153 taken off until it is at most 9,216. Lengths
+                 below 64 are sent as 64. The engine moves on when the generator has taken
+                 the instruction
 0x2      WAIT    [31:0] cycles. Waits for the generator to finish, then for the cycles
 0x3      ARM     [59:55] slot, [54:53] action (0 CORRUPT, 1 DROP, 2 PAUSE_STORM, 3 STAMP),
                  [52:37] pause-storm frames, [31:0] frame index. Arms the slot
 0x4      LOOP    [59:53] target, [31:0] count. Jumps to target count times, then falls
-                 through. One loop counter
+                 through. One loop counter, loaded at a LOOP reached with no loop under way
+                 and free again after the fall-through and at every START. Nested LOOPs are
+                 not supported
 0x5      JUMP    [59:53] target
-0x6      WAITTRG [59:55] slot. Waits until the slot has fired
+0x6      WAITTRG [59:55] slot. Waits until the slot's fired flag is set. Passes at once
+                 when the flag is already set or the slot is beyond ``TRIGGER_SLOTS`` - 1
 ======== ======= ==================================================================================
 
 An unknown opcode stops the engine with ``STATUS.FAULT`` set.
@@ -569,14 +588,14 @@ during the wait ends the engine before it runs an instruction.
 -----------------
 
 The block has ``TRIGGER_SLOTS`` slots (8 as built, 8 to 32 accepted, 16 in the
-first plan). Each
-holds an armed flag, the action, the pause-storm count, a 32-bit frame index,
-a fired flag, and the 80-bit time-stamp of its last firing. An armed slot
-fires when the generator starts a new frame whose index equals its own, then
-disarms. Several slots may fire on one frame, and their actions add up. The
-pause-storm counts of such slots are summed and the sum is held at 65,535
-frames. A slot
-index beyond ``TRIGGER_SLOTS`` - 1 is ignored.
+first plan). Each holds an armed flag, the action, the pause-storm count, a
+32-bit frame index, a fired flag, and the 80-bit time-stamp of its last
+firing. ARM clears the slot's fired flag, and a ``SLOT_CONTROL`` write clears
+it unless bit 3 is written 1. An armed slot fires when the generator starts a
+new frame whose index equals its own, then disarms. Several slots may fire on
+one frame, and their actions add up. The pause-storm counts of such slots are
+summed and the sum is held at 65,535 frames. A slot index beyond
+``TRIGGER_SLOTS`` - 1 is ignored.
 
 8. Turnaround pipelines
 =======================
@@ -891,8 +910,8 @@ levels, because their drops add.
 ---------
 
 Every flip-flop is a scan flip-flop (SDFHx1, swapped after floorplan) on one of
-16 chains balanced within 10%, about 800 flip-flops each, stitched by
-location after global placement. SDFHx1 has only QN, so chains invert. A DLLx1
+16 chains balanced within 10%, 1,124 flip-flops each, stitched by location
+after global placement. SDFHx1 has only QN, so chains invert. A DLLx1
 lockup latch is placed wherever a chain passes between the core, ts and ring
 trees, and no chain ends on a synchronizer's first stage. Clock-gate test
 enables are connected to scan_en.
@@ -909,11 +928,14 @@ its wire along the ring row one. Hold is expected at the rx inputs
 SRAM input (50 ps), the ts and core crossing, and scan shift across three
 trees at FF. Hold buffers must stay within 10% of standard-cell area, so hold
 repair runs in separate passes by cause, one session a pass in this order:
-I/O, macro pins, the core and ts crossing, skew within one tree, and scan
-shift (in the shift SDC). Each pass names its buffers hold_CAUSE_N, and the
-hold-buffer table is read from those names in the routed design. The same
-passes run again on the routed database, on its extracted parasitics, and
-name their buffers hold_CAUSE_route_N. Ahead of them, slew, load and setup
-are repaired there too, with new cells named repair_route_N and no buffer
-removed. Only the nets that these repairs changed are routed again.
+I/O, macro pins, the core and ts crossing, scan shift (in the shift SDC, chain
+links into scan inputs included), and skew within one tree. Each pass names
+its buffers hold_CAUSE_N, and the hold-buffer table is read from those names
+in the routed design. The same passes run again on the routed database, on
+its extracted parasitics, and name their buffers hold_CAUSE_route_N. Ahead of
+them, slew, load and setup are repaired there too, with new cells named
+repair_route_N and no buffer removed. Only the nets that these repairs changed
+are routed again, unless they are more than 10% of the signal nets
+(``ECO_FULL_ROUTE_PCT``) or the router stops on a pin that it finds no access
+to (DRT-1231). Every signal net is then routed again.
 

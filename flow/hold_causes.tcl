@@ -2,7 +2,8 @@
 # hold_causes.tcl     Hold exceptions that leave one cause open
 # ==============================================================================
 # Every hold pass leaves only the paths of its cause open to repair, by hold
-# exceptions on the others. Shift mode is repaired last, in its own SDC.
+# exceptions on the others. Shift mode is repaired in its own SDC ahead of the
+# local pass, which comes last and takes what is left.
 proc open_hold_cause {cause} {
   set registers [all_registers -cells]
   set flops  {}

@@ -10,7 +10,7 @@ proc write_hold_table_rst {path causes count_name area_name cell_area total_coun
     io    "West inputs at 40 ps minimum input delay, east outputs at 30 ps hold at the neighbour" \
     macro "SRAM and register file input pins, 50 ps hold, and the ring_clk write ports" \
     cross "core_clk to ts_clk and back, timed both ways between trees of their own" \
-    local "Paths within one clock tree, timed in the functional mode, scan inputs (SI) included" \
+    local "Paths within one clock tree, timed in the functional mode, left after the scan pass" \
     scan  "Scan shift with every flip-flop on scan_clk, across the core, ts and ring trees"]
   set title [dict create io "I/O" macro "Macro pins" cross "Cross-domain" local "Local" scan "Scan shift"]
 
