@@ -112,6 +112,12 @@ engine runs or a template load is under way           unchanged
 Core read of a memory row during a granted ring       Cannot happen: the grant holds off start
 write                                                 and template loads until the write is done
 CONTROL.START while a memory write is held            Refused with error code 2
+Ring write to a template in register A or B while     Granted. Frames carry the template as
+the generator still sends after HALT or STOP          written. A started SEND that uses the
+                                                      register keeps the old template, and later
+                                                      SENDs of its script can keep it too, until
+                                                      the next script starts (section 10.3 of
+                                                      the specification)
 Ring read of script or template memory                Served after the engine's and loader's
                                                       reads of that cycle
 CLEAR_STATS in the cycle of a counter increment       The clear wins and the increment is lost

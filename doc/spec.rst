@@ -715,6 +715,15 @@ answered with error code 2. A memory write is 32 bits into one half of a
 are never blocked. A ring read of a memory is served in a cycle when the engine
 and loader leave the read port free.
 
+A granted write to a template that register A or B holds (section 4.3) drops
+that register, and the next frame that uses the template waits for a load of
+the template as written. A register that a started SEND uses is kept instead
+until the next script starts (section 7.1). A SEND counts as started while the
+generator holds its next frame ready to start or one of its frames is not yet
+completely in the ring. Its frames, cut frames sent again included, therefore
+keep the template they started with. A later SEND of the same script that uses
+the same template can also still carry the old one.
+
 11. Time of day
 ===============
 

@@ -205,6 +205,10 @@ module cowra_llr #(
     logic         tmpl_ring_en;
     logic [6:0]   tmpl_ring_addr;
     logic         tmpl_ring_grant;
+    logic         tmpl_loading;
+    logic         tmpl_load_hold;
+    logic         tmpl_written;
+    logic [3:0]   tmpl_written_id;
     logic         tmpl_port_en;
     logic [6:0]   tmpl_port_addr;
     logic         scr_wr_en;
@@ -352,6 +356,10 @@ module cowra_llr #(
         .tmpl_rd_en        (tmpl_rd_en),
         .tmpl_rd_addr      (tmpl_rd_addr),
         .tmpl_rd_data      (tmpl_rd_data),
+        .tmpl_loading      (tmpl_loading),
+        .tmpl_load_hold    (tmpl_load_hold),
+        .tmpl_written      (tmpl_written),
+        .tmpl_written_id   (tmpl_written_id),
         .prbs_seed         (prbs_seed),
         .credit_enable     (credit_enable),
         .pause_valid       (pause_valid),
@@ -566,6 +574,10 @@ module cowra_llr #(
         .tmpl_ring_addr    (tmpl_ring_addr),
         .tmpl_ring_grant   (tmpl_ring_grant),
         .tmpl_rd_data      (tmpl_rd_data),
+        .tmpl_loading      (tmpl_loading),
+        .tmpl_load_hold    (tmpl_load_hold),
+        .tmpl_written      (tmpl_written),
+        .tmpl_written_id   (tmpl_written_id),
         .cmd_valid         (cmd_valid),
         .cmd_count         (cmd_count),
         .cmd_length        (cmd_length),

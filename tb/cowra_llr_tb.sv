@@ -1455,6 +1455,7 @@ module cowra_llr_tb;
     add_send(2, 300, 4, 0);
     add_send(3000, 64, 4, 6, 1);
     add_send(2, 700, 5, 0, 0, 1);
+    script.push_back(op_wait(1));
     u_partner.acks_on = 1;
     u_partner.ack_period = 20;
     start_engine();
@@ -1482,6 +1483,7 @@ module cowra_llr_tb;
     // START then a memory write at once
     new_script();
     add_send(600, 64, 5, 0);
+    script.push_back(op_wait(1));
     start_engine();
     u_ring.expect_error(RING_WRITE, REG_TEMPLATE + 16'(2 * 8 * 5), 32'h0, ERROR_REFUSED, "memory write after START");
     wait_engine_idle(50);
@@ -1512,6 +1514,8 @@ module cowra_llr_tb;
     settle("templates loader");
     check_background_loads();
     check_stop(0, "templates stop");
+    check_drain_writes();
+    check_load_hold();
 
     // Script flow: LOOP, JUMP, WAIT and an unknown opcode
     new_script();
@@ -1620,6 +1624,94 @@ module cowra_llr_tb;
         if (u_score.first_sop_cycle[i] != u_score.first_sop_cycle[i - 1] + 2)
           fail($sformatf("frame %0d of template %0d started %0d cycles after the one before it, not 2 (spec 4.3)", i,
                          order[k], u_score.first_sop_cycle[i] - u_score.first_sop_cycle[i - 1]));
+  endtask
+
+  // Memory writes after HALT while the generator still sends the last
+  // SENDs (spec 10.3, interface section 3). The writes are granted. The SEND
+  // under way keeps template 10 as register A or B holds it, the next SEND
+  // loads template 11 as written, and the next script carries both templates
+  // as written, template 11 rewritten while idle.
+  task automatic check_drain_writes();
+    logic [31:0] first_entry;
+    logic [31:0] second_entry;
+    logic [63:0] instruction;
+    for (int t = 10; t < 12; t++) random_template(t);
+    new_script();
+    add_send(60, 2000, 10, 0);
+    add_send(4, 300, 11, 1);
+    u_partner.acks_on = 1;
+    u_partner.ack_period = 20;
+    start_engine();
+    wait_engine_idle(5);
+
+    first_entry  = ~u_score.template_word[10][31:0];
+    second_entry = ~u_score.template_word[11][31:0];
+    instruction  = op_wait(77);
+    u_ring.write(REG_TEMPLATE + 16'(2 * 8 * 11), second_entry);
+    u_score.template_word[11][31:0] = second_entry;
+    u_ring.write(REG_TEMPLATE + 16'(2 * 8 * 10), first_entry);
+    u_ring.write_memory64(REG_SCRIPT, 100, instruction);
+    u_ring.expect_read(REG_SCRIPT + 16'(2 * 100 + 1), instruction[63:32], '1, "script entry written after HALT");
+    u_ring.expect_read(REG_TEMPLATE + 16'(2 * 8 * 10), first_entry, '1, "template entry written after HALT");
+    ring_sync();
+    if (u_score.first_sop_cycle[58] >= 0) fail("bench: the first SEND had ended before the writes after HALT");
+    settle("templates drain writes");
+    u_score.template_word[10][31:0] = first_entry;
+
+    random_template(11);
+    new_script();
+    add_send(6, 300, 10, 2, 1);
+    start_engine();
+    wait_engine_idle(50);
+    settle("templates rewritten");
+  endtask
+
+  // Template writes after HALT swept over the start of the next SEND's
+  // template load (spec 10.3). A received PAUSE holds the first frame, and
+  // its end starts the load. A write granted before the load holds it off
+  // until the write is done, one granted after it drops the loaded register,
+  // and either way the next SEND carries the entry as written. A write
+  // during the load is refused and changes nothing. A second PAUSE holds
+  // the next frames until the write is answered.
+  task automatic check_load_hold();
+    int granted = 0;
+    int trials  = 0;
+    random_template(12);
+    for (int delay = 0; delay < 216; delay += 8) begin
+      int          t     = 13 + trials % 2;
+      logic [31:0] entry = $urandom;
+      int          id;
+      trials++;
+      if (trials <= 2) random_template(t);
+      new_script();
+      add_send(2, 9000, 12, 0);
+      add_send(2, 100, t, 0);
+      u_partner.acks_on = 1;
+      u_partner.send_pause(65535);
+      start_engine();
+      wait_engine_idle(5);
+
+      id = u_ring.post(RING_WRITE, REG_TEMPLATE + 16'(2 * 8 * t), entry, u_ring.MODE_RAW);
+      wait_cycles(delay);
+      u_partner.send_pause(0);
+      while (u_score.first_sop_cycle[0] < 0) @(negedge core_clk);
+      u_partner.send_pause(65535);
+      ring_wait(id);
+      if (u_ring.kind_of(id) == RING_WRITE_RESPONSE) begin
+        granted++;
+        u_score.template_word[t][31:0] = entry;
+      end else if (u_ring.kind_of(id) != RING_ERROR || u_ring.data_of(id) != ERROR_REFUSED) begin
+        fail($sformatf("template write %0d cycles ahead of a load answered type %0d data %h", delay,
+                       u_ring.kind_of(id), u_ring.data_of(id)));
+      end
+      if (u_score.first_sop_cycle[1] >= 0) fail("bench: the second frame left before the write was answered");
+      u_partner.send_pause(0);
+      wait_engine_idle(5);
+      settle("templates load hold");
+    end
+    if (granted < trials - 3)
+      fail($sformatf("%0d of %0d template writes refused after HALT, with no load under way in most (spec 10.3)",
+                     trials - granted, trials));
   endtask
 
   // After a STOP the frame under way completes and nothing more starts, and

@@ -33,6 +33,10 @@ module frame_generator
     output logic         tmpl_rd_en,
     output logic [6:0]   tmpl_rd_addr,
     input  logic [63:0]  tmpl_rd_data,
+    output logic         tmpl_loading,
+    input  logic         tmpl_load_hold,
+    input  logic         tmpl_written,
+    input  logic [3:0]   tmpl_written_id,
 
     // Configuration and received PAUSE
     input  logic [30:0]  prbs_seed,
@@ -369,6 +373,20 @@ module frame_generator
     // =========================================================================
     // Templates and payload
     // =========================================================================
+    // SENDs with a frame next to start or not yet completely in the ring
+    logic [1:0] slot_started;
+
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            slot_started[k] = record_valid & (record.slot == k[0]);
+            for (int c = 0; c < CHECKPOINTS; c++) begin
+                if (checkpoint_valid[c] && (checkpoint_frame_slot[c] == k[0])) begin
+                    slot_started[k] = 1'b1;
+                end
+            end
+        end
+    end
+
     template_store u_template_store (
         .clk                 (clk),
         .rst                 (rst),
@@ -386,8 +404,17 @@ module frame_generator
         .tmpl_rd_en          (tmpl_rd_en),
         .tmpl_rd_addr        (tmpl_rd_addr),
         .tmpl_rd_data        (tmpl_rd_data),
-        .loader_busy         (loader_busy)
+        .loader_busy         (loader_busy),
+        .load_hold           (tmpl_load_hold),
+        .written_valid       (tmpl_written),
+        .written_template    (tmpl_written_id),
+        .drop_kept           (engine_start),
+        .send_started        (slot_started),
+        .send_template       (slot_template),
+        .send_alternate      (slot_alternate)
     );
+
+    assign tmpl_loading = loader_busy;
 
     prbs31_word u_prbs (
         .state      (prbs_state),

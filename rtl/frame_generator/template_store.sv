@@ -27,12 +27,25 @@ module template_store (
     output logic [6:0]   tmpl_rd_addr,
     input  logic [63:0]  tmpl_rd_data,
 
-    output logic         loader_busy
+    output logic         loader_busy,
+
+    // Ring writes of the template memory, and the SENDs with a frame
+    // started or next to start
+    input  logic         load_hold,
+    input  logic         written_valid,
+    input  logic [3:0]   written_template,
+    input  logic         drop_kept,
+    input  logic [1:0]   send_started,
+    input  logic [1:0][3:0] send_template,
+    input  logic [1:0]   send_alternate
 );
 
     logic [1:0][511:0] content;
     logic [1:0][3:0]   tag;
     logic [1:0]        loaded;
+    logic [1:0]        in_use;
+    logic [1:0]        drop_now;
+    logic [1:0]        kept;
 
     logic              loading;
     logic              load_target;
@@ -101,12 +114,13 @@ module template_store (
     // Load choice
     // =========================================================================
     // The first template is never evicted for the second, and a register is
-    // overwritten only after its content was copied at a frame start.
+    // overwritten only after its content was copied at a frame start. No load
+    // starts while a ring write of the template memory is granted.
     always_comb begin
         start_load     = 1'b0;
         start_target   = 1'b0;
         start_template = want_first;
-        if (!loading) begin
+        if (!loading && !load_hold) begin
             if (want_first_valid && (first_hit == 2'b00)) begin
                 start_load     = 1'b1;
                 start_template = want_first;
@@ -166,7 +180,7 @@ module template_store (
     // =========================================================================
     always_comb begin
         tag_next    = tag;
-        loaded_next = loaded;
+        loaded_next = loaded & ~drop_now & ~(kept & {2{drop_kept}});
         if (start_load) begin
             loaded_next[start_target] = 1'b0;
             tag_next[start_target]    = start_template;
@@ -194,6 +208,43 @@ module template_store (
             for (int row = 0; row < 8; row++) begin
                 if (data_valid && (load_target == 1'(target)) && (data_row == 3'(row))) begin
                     content[target][64*row +: 64] <= tmpl_rd_data;
+                end
+            end
+        end
+    end
+
+    // =========================================================================
+    // Ring writes
+    // =========================================================================
+    always_comb begin
+        for (int r = 0; r < 2; r++) begin
+            in_use[r] = 1'b0;
+            for (int k = 0; k < 2; k++) begin
+                if (send_started[k] && ((tag[r] == send_template[k])
+                                        || (send_alternate[k] && (tag[r] == send_template[k] + 4'd1)))) begin
+                    in_use[r] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // A register that holds the written template is dropped, so that the
+    // next frame to use it waits for a load of the template as written. A
+    // started SEND keeps its register until the next script starts instead,
+    // so that its frames, cut frames built again included, do not change
+    // partway. The drop is registered, which is safe because loads are held
+    // and the write lands well after the grant.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            drop_now <= 2'b00;
+            kept     <= 2'b00;
+        end else begin
+            for (int r = 0; r < 2; r++) begin
+                drop_now[r] <= written_valid & (tag[r] == written_template) & ~in_use[r];
+                if (drop_kept) begin
+                    kept[r] <= 1'b0;
+                end else if (written_valid && (tag[r] == written_template) && in_use[r]) begin
+                    kept[r] <= 1'b1;
                 end
             end
         end

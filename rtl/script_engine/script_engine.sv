@@ -28,6 +28,12 @@ module script_engine #(
     input  logic         tmpl_ring_grant,
     input  logic [63:0]  tmpl_rd_data,
 
+    // Template loader and ring writes
+    input  logic         tmpl_loading,
+    output logic         tmpl_load_hold,
+    output logic         tmpl_written,
+    output logic [3:0]   tmpl_written_id,
+
     // Generator commands
     output logic         cmd_valid,
     output logic [15:0]  cmd_count,
@@ -213,6 +219,8 @@ module script_engine #(
     logic        stop_now;
     logic        start_refused;
     logic        ring_script_read;
+    logic        grant_request;
+    logic        grant_now;
     logic [31:0] reg_rdata;
     logic [31:0] slot_rdata;
 
@@ -394,6 +402,22 @@ module script_engine #(
     assign tmpl_ring_en   = (rstate == R_TEMPLATE);
     assign tmpl_ring_addr = req_addr[7:1];
 
+    // Memory write grant. A load that would start in the cycle of the grant
+    // is held too, since the loader is seen idle in that cycle.
+    assign grant_request  = req_valid && (req_kind == KIND_MEM_GRANT);
+    assign grant_now      = grant_request && !running && !tmpl_loading;
+    assign tmpl_load_hold = mem_held || grant_request;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tmpl_written    <= 1'b0;
+            tmpl_written_id <= 4'd0;
+        end else begin
+            tmpl_written    <= grant_now && req_template;
+            tmpl_written_id <= req_addr[7:4];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             rstate           <= R_IDLE;
@@ -444,10 +468,10 @@ module script_engine #(
                         end
                     end
 
-                    // Granted only while the engine and the generator are idle
+                    // Granted only while the engine and the template loader are idle
                     KIND_MEM_GRANT: begin
                         resp_valid <= 1'b1;
-                        if (!running && gen_idle) begin
+                        if (grant_now) begin
                             mem_held <= 1'b1;
                         end else begin
                             resp_code <= CODE_REFUSED;

@@ -36,6 +36,9 @@ module script_engine_tb;
     logic         tmpl_ring_grant;
     logic [63:0]  tmpl_rd_data = '0;
     logic         loader_busy = 1'b0;
+    logic         tmpl_load_hold;
+    logic         tmpl_written;
+    logic [3:0]   tmpl_written_id;
 
     logic         cmd_valid;
     logic [15:0]  cmd_count;
@@ -101,6 +104,10 @@ module script_engine_tb;
         .tmpl_ring_addr    (tmpl_ring_addr),
         .tmpl_ring_grant   (tmpl_ring_grant),
         .tmpl_rd_data      (tmpl_rd_data),
+        .tmpl_loading      (loader_busy),
+        .tmpl_load_hold    (tmpl_load_hold),
+        .tmpl_written      (tmpl_written),
+        .tmpl_written_id   (tmpl_written_id),
         .cmd_valid         (cmd_valid),
         .cmd_count         (cmd_count),
         .cmd_length        (cmd_length),
@@ -185,6 +192,9 @@ module script_engine_tb;
     int          starts = 0;
     int          stops = 0;
     int          frame_gap = 0;
+    int          written_seen = 0;
+    logic [3:0]  written_last;
+    int          hold_missed = 0;
     logic        holding = 1'b0;
     int          left = 0;
     int          gap_left = 0;
@@ -206,6 +216,13 @@ module script_engine_tb;
         end
         if (engine_stop) begin
             stops <= stops + 1;
+        end
+        if (tmpl_written) begin
+            written_seen <= written_seen + 1;
+            written_last <= tmpl_written_id;
+        end
+        if (req_valid && (req_kind == 2'd2) && !tmpl_load_hold) begin
+            hold_missed <= hold_missed + 1;
         end
         frame_start <= 1'b0;
         if (cmd_valid && cmd_ready) begin
@@ -528,6 +545,31 @@ module script_engine_tb;
         expect_reg(16'h0002, 32'h0000_0004);
         write_reg(16'h0001, 32'h1, 2'd0);
         write_reg(16'h0001, 32'h2, 2'd0);
+
+        // Grant while the generator still sends after HALT, with loads held
+        // until done, and refused while a template load runs
+        frame_gap = 20;
+        load(0, op_send(40, 64, 0));
+        load(1, 64'h0);
+        write_reg(16'h0001, 32'h1, 2'd0);
+        wait_stopped(20);
+        check(holding, "generator still sends after HALT");
+        written_seen = 0;
+        kind_code(2'd2, 16'h2036, 2'd0);
+        check(tmpl_load_hold, "template loads held while a write is granted");
+        check(written_seen == 1 && written_last == 4'd3, "granted template write reported for template 3");
+        kind_code(2'd3, 16'h2036, 2'd0);
+        check(!tmpl_load_hold, "template loads free once the write is done");
+        kind_code(2'd2, 16'h1040, 2'd0);
+        kind_code(2'd3, 16'h1040, 2'd0);
+        check(written_seen == 1, "script write not reported as a template write");
+        loader_busy = 1'b1;
+        kind_code(2'd2, 16'h2036, 2'd2);
+        loader_busy = 1'b0;
+        check(written_seen == 1, "refused write not reported");
+        check(hold_missed == 0, "template loads held in the cycle of every grant request");
+        wait (!holding);
+        frame_gap = 0;
 
         // Template reads wait for the loader
         loader_busy = 1'b1;

@@ -61,6 +61,7 @@ module tb_rx_tx;
     logic         tmpl_rd_en;
     logic [6:0]   tmpl_rd_addr;
     logic [63:0]  tmpl_rd_data = '0;
+    logic         tmpl_loading;
     logic         replay_active;
     logic         paused;
     logic [11:0]  window_oldest;
@@ -137,6 +138,7 @@ module tb_rx_tx;
         .tmpl_rd_en        (tmpl_rd_en),
         .tmpl_rd_addr      (tmpl_rd_addr),
         .tmpl_rd_data      (tmpl_rd_data),
+        .tmpl_loading      (tmpl_loading),
         .ack_timeout       (20'd0),
         .credit_enable     (8'd0),
         .pause_quanta_cfg  (16'd256),

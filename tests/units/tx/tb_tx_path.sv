@@ -60,6 +60,7 @@ module tb_tx_path;
     logic         tmpl_rd_en;
     logic [6:0]   tmpl_rd_addr;
     logic [63:0]  tmpl_rd_data;
+    logic         tmpl_loading;
     logic [19:0]  ack_timeout = 20'd0;
     logic [7:0]   credit_enable = 8'd0;
     logic [15:0]  pause_quanta_cfg = 16'h0100;

@@ -52,6 +52,7 @@ module tx_path (
     output logic         tmpl_rd_en,
     output logic [6:0]   tmpl_rd_addr,
     input  logic [63:0]  tmpl_rd_data,
+    output logic         tmpl_loading,
 
     // Configuration
     input  logic [19:0]  ack_timeout,
@@ -174,6 +175,10 @@ module tx_path (
         .tmpl_rd_en        (tmpl_rd_en),
         .tmpl_rd_addr      (tmpl_rd_addr),
         .tmpl_rd_data      (tmpl_rd_data),
+        .tmpl_loading      (tmpl_loading),
+        .tmpl_load_hold    (1'b0),
+        .tmpl_written      (1'b0),
+        .tmpl_written_id   (4'd0),
         .prbs_seed         (prbs_seed),
         .credit_enable     (credit_enable),
         .pause_valid       (pause_valid),
