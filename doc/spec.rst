@@ -285,9 +285,15 @@ Order Source                     Rule
 ===== ========================== =============================================================
 
 The east side is idle when no replay, pause-storm or new-frame word is ready.
-During a replay the link control word may go between replayed frames under
-the 16-cycle rule, but never ahead of the first replayed word of a replay
-start, so the NAK turnaround stays fixed.
+During a replay a pending link control word goes between replayed frames, in
+a cycle that the replay holds for it. The held cycle is the first boundary
+between replayed frames that lies at least 16 cycles after the last word, 7
+cycles after the word became pending and 8 cycles after the first replayed
+word of the replay start. A word therefore never goes ahead of that first
+word, and the NAK turnaround stays fixed. A held cycle is not idle. A word
+goes sooner than 16 cycles after the last one only in a cycle in which the
+replay has no word ready, and a held cycle that follows such a word within
+16 cycles stays empty.
 
 4.2 Link control word
 ---------------------
@@ -651,18 +657,29 @@ Index Counter                    Counts
 11    rx_nak_invalid             NAKs outside the window
 12    tx_frames                  Frames sent (eop words with tx_valid)
 13    tx_bytes                   Bytes sent
-14    tx_new_frames              New DATA frames started (first transmissions)
-15    tx_replayed_frames         DATA frames replayed
+14    tx_new_frames              DATA frames from the generator whose eop word is written to
+                                 the ring, sent or dropped. A frame that the generator sends
+                                 again after a cut is counted again
+15    tx_replayed_frames         DATA frames replayed whole. A dropped frame sent later by a
+                                 replay is counted here, after tx_new_frames and
+                                 tx_dropped_frames counted it when it was dropped
 16    tx_replay_starts           Replays started (NAK or timeout)
 17    tx_timeouts                ACK timeouts
 18    tx_control_frames          Link control words sent
 19    tx_pause_frames            PAUSE frames sent
-20    tx_cut_frames              Frames cut by a replay
+20    tx_cut_frames              DATA frames cut by a replay after their first word left, ended
+                                 with tx_error or whole. A frame cut before any of its words
+                                 left is counted in no counter until the generator sends it
+                                 again, and so is a dropped frame that a replay cuts
 21    tx_dropped_frames          Frames dropped by injection
 22    tx_corrupted_frames        Frames sent with a corrupted FCS
 23    credit_stall_cycles        Cycles in which a frame waited for credit
 24    rx_words                   Words with rx_valid taken by the decoder (not discarded)
 ===== ========================== ===============================================================
+
+Every DATA frame that leaves east is counted once, in ``tx_new_frames``,
+``tx_replayed_frames`` or ``tx_cut_frames``, so at rest their sum less
+``tx_dropped_frames`` equals the DATA frames sent.
 
 A clear (``CONTROL.CLEAR_STATS``) in the cycle of an increment wins, and the
 increment is lost.

@@ -689,6 +689,8 @@ module cowra_llr_tb;
     check_ack_ahead();
     check_buffered_naks();
     check_replay_holes();
+    check_control_spacing();
+    check_cut_counts();
     check_stats("nak_stress");
     check_window("nak_stress");
     if (naks < 8) fail("fewer than 8 NAKs");
@@ -759,6 +761,125 @@ module cowra_llr_tb;
     end
     wait_engine_idle(50);
     settle("nak_stress ACKs ahead");
+  endtask
+
+  // ===========================================================================
+  // Link control word spacing between replayed frames
+  // ===========================================================================
+  // A DATA frame is resent when its sequence number is not the next first
+  // transmission. A link control word with a resent frame on both sides
+  // lies between replayed frames, where the partner's DATA frames keep a word
+  // pending and no replay word is missing, so it must follow the last word
+  // by at least 16 cycles (spec 4.1).
+  bit spacing_watch      = 0;
+  int spacing_checked    = 0;
+  int spacing_frontier   = -1;
+  int spacing_last       = -1000;
+  int spacing_resent_eop = -10;
+  int spacing_word_at    = -10;
+  int spacing_word_gap   = 0;
+  bit spacing_in_data    = 0;
+  bit spacing_resent     = 0;
+
+  always @(posedge core_clk) begin
+    if (spacing_watch && tx_valid === 1'b1) begin
+      if (tx_sop === 1'b1) begin
+        spacing_in_data = 0;
+        if (field16(tx_data, 12) == ETHERTYPE_LLR && lane(tx_data, 14) == 8'h02) begin
+          if (spacing_resent_eop == int'(cycle) - 1) begin
+            spacing_word_at  = cycle;
+            spacing_word_gap = int'(cycle) - spacing_last;
+          end
+          spacing_last = cycle;
+        end else if (field16(tx_data, 12) == ETHERTYPE_LLR && lane(tx_data, 14) == 8'h01) begin
+          int seq = field16(tx_data, 16) & 12'hFFF;
+          spacing_in_data = 1;
+          spacing_resent  = spacing_frontier >= 0 && seq != spacing_frontier;
+          if (!spacing_resent) spacing_frontier = seq_add(seq, 1);
+          if (spacing_resent && spacing_word_at == int'(cycle) - 1) begin
+            spacing_checked++;
+            if (spacing_word_gap < 16)
+              fail($sformatf("link control word between replayed frames %0d cycles after the last one (spec 4.1)",
+                             spacing_word_gap));
+          end
+        end
+      end
+      if (tx_eop === 1'b1 && spacing_in_data && spacing_resent) spacing_resent_eop = cycle;
+    end
+  end
+
+  // Frames of 2 to 4 words back to back, a partner DATA frame always
+  // arriving west, and NAKs of the frame five behind the window's end.
+  task automatic check_control_spacing();
+    new_script();
+    for (int k = 0; k < 3; k++) add_send(50, 65, 0, 2, 0, 3);
+    u_partner.acks_on = 0;
+    u_partner.background = 1;
+    start_engine();
+    spacing_frontier = u_score.stream_seq;
+    spacing_watch = 1;
+    for (int trial = 0; trial < 12; trial++) begin
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 8) @(negedge core_clk);
+      wait_cycles(30 + trial);
+      u_partner.send_control(seq_add(u_score.definite_next, -5), 1'b1);
+    end
+    wait_cycles(60);
+    spacing_watch = 0;
+    u_partner.background = 0;
+    wait_engine_idle(50);
+    settle("nak_stress control spacing");
+    if (spacing_checked < 12)
+      fail($sformatf("only %0d link control words between replayed frames (spec 4.1)", spacing_checked));
+  endtask
+
+  // ===========================================================================
+  // Transmit frame counters against the east port
+  // ===========================================================================
+  // At rest every DATA frame that left east is counted once, in
+  // tx_new_frames, tx_replayed_frames or tx_cut_frames, and a dropped frame
+  // that entered the window is counted in tx_new_frames and
+  // tx_dropped_frames (spec 9).
+  task automatic check_frame_counts(string what, bit whole_cuts = 0);
+    logic [63:0] new_frames;
+    logic [63:0] replayed;
+    logic [63:0] cut;
+    logic [63:0] dropped;
+    longint      east_data;
+    east_data = u_score.count[STAT_TX_FRAMES] - u_score.count[STAT_TX_CONTROL] - u_score.count[STAT_TX_PAUSE];
+    read_stat_now(STAT_TX_NEW, new_frames);
+    read_stat_now(STAT_TX_REPLAYED, replayed);
+    read_stat_now(STAT_TX_CUT, cut);
+    read_stat_now(STAT_TX_DROPPED, dropped);
+    if (longint'(new_frames + replayed + cut) != east_data + longint'(dropped))
+      fail($sformatf("%s: tx_new_frames %0d, tx_replayed_frames %0d, tx_cut_frames %0d, tx_dropped_frames %0d for %0d DATA frames sent (spec 9)",
+                     what, new_frames, replayed, cut, dropped, east_data));
+    if (longint'(cut) < u_score.count[STAT_TX_CUT])
+      fail($sformatf("%s: tx_cut_frames %0d below the %0d frames ended by tx_error (spec 9)", what, cut,
+                     u_score.count[STAT_TX_CUT]));
+    if (whole_cuts && longint'(cut) <= u_score.count[STAT_TX_CUT])
+      fail($sformatf("%s: tx_cut_frames %0d counts no frame cut after it left whole (spec 5.5, 9)", what, cut));
+  endtask
+
+  // Frames of one or two words back to back, an ACK that keeps the window
+  // open ahead of each of 40 NAKs of the frame three behind the window's
+  // end, so that frames whose eop word follows the commit leave whole. Each
+  // NAK waits until the frames cut by the last replay are sent again, since
+  // the window's end is not known before.
+  task automatic check_cut_counts();
+    new_script();
+    for (int k = 0; k < 20; k++) add_send(60, 64, 0, 4, 0, 1);
+    u_partner.acks_on = 0;
+    start_engine();
+    for (int trial = 0; trial < 40; trial++) begin
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 8) @(negedge core_clk);
+      u_partner.send_control(seq_add(u_score.definite_next, -6), 1'b0);
+      wait_cycles(12);
+      u_partner.send_control(seq_add(u_score.definite_next, -3), 1'b1);
+      wait_cycles(60 + trial % 7);
+    end
+    wait_engine_idle(50);
+    settle("nak_stress cut counts");
+    check_frame_counts("nak_stress cut counts", 1);
   endtask
 
   // ===========================================================================
@@ -1087,6 +1208,7 @@ module cowra_llr_tb;
     if (stall == 0) fail("credit_stall_cycles stayed 0 through a credit stall (spec 9)");
     u_score.count_max[STAT_CREDIT_STALL] = stall;
     u_score.count[STAT_CREDIT_STALL] = stall;
+    check_frame_counts("credits");
     check_stats("credits");
     check_window("credits");
   endtask

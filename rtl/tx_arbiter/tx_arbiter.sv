@@ -79,6 +79,8 @@ module tx_arbiter (
     logic [16:0]  storm_left;
     logic [4:0]   since_control;
     logic         gap_wait;
+    logic [5:0]   gap_slot;
+    logic         replay_east;
 
     logic [511:0] control_word;
     logic [511:0] pause_word;
@@ -174,9 +176,11 @@ module tx_arbiter (
 
     // A frame may start in the cycle before the first replayed word. It is
     // cut to one word there, which keeps the east busy up to the replay.
+    // The cycle that a replay holds for a link control word is not idle,
+    // since the held replay word is ready behind it.
     assign new_frame_ready = new_ready & new_sop & ~new_drop & ~dropping & enter_ready;
     assign storm_ready     = (storm_left != 17'd0);
-    assign east_idle       = ~storm_ready & ~new_frame_ready;
+    assign east_idle       = ~storm_ready & ~new_frame_ready & ~gap_slot[5];
 
     always_comb begin
         send = SEND_IDLE;
@@ -291,6 +295,8 @@ module tx_arbiter (
             storm_left    <= 17'd0;
             since_control <= 5'd16;
             gap_wait      <= 1'b0;
+            gap_slot      <= 6'd0;
+            replay_east   <= 1'b0;
             gap_request   <= 1'b0;
         end else begin
             if ((send == SEND_REPLAY) || (send == SEND_NEW)) begin
@@ -323,17 +329,29 @@ module tx_arbiter (
                 since_control <= since_control + 5'd1;
             end
 
-            // Room for a link control word between replayed frames
+            // Room for a link control word between replayed frames. A held
+            // issue cycle reaches the east choice 6 cycles after its grant,
+            // so a request raised at since_control 9 places the word at the
+            // first replay boundary at least 16 cycles after the last one.
+            // Requests wait for the first replayed word, because words
+            // still leave under the 16-cycle rule up to it. A word sent in
+            // a hole of the replay withdraws the request.
+            gap_slot <= {gap_slot[4:0], gap_grant};
+            if (replay_first) begin
+                replay_east <= 1'b1;
+            end else if (!replay_running) begin
+                replay_east <= 1'b0;
+            end
             if (gap_grant) begin
                 gap_request <= 1'b0;
                 gap_wait    <= 1'b1;
-            end else if (replay_running && control_pending && (since_control >= 5'd10) && !gap_wait) begin
+            end else if (replay_east && replay_running && control_pending && (since_control >= 5'd9) && !gap_wait) begin
                 gap_request <= 1'b1;
             end
-            if ((send == SEND_CONTROL) || !replay_running) begin
+            if (gap_slot[5] || !replay_running) begin
                 gap_wait <= 1'b0;
             end
-            if (!replay_running) begin
+            if ((send == SEND_CONTROL) || !replay_running) begin
                 gap_request <= 1'b0;
             end
         end
@@ -358,12 +376,12 @@ module tx_arbiter (
 
     assign stat_tx_frame        = tx_valid & tx_eop;
     assign stat_tx_bytes        = tx_valid ? (tx_eop ? (7'd64 - {1'b0, tx_empty}) : 7'd64) : 7'd0;
-    assign stat_replayed_frame  = (send == SEND_REPLAY) & replay_sop;
+    assign stat_replayed_frame  = (send == SEND_REPLAY) & replay_eop;
     assign stat_control_frame   = control_sent;
     assign stat_pause_frame     = (send == SEND_PAUSE);
     assign stat_dropped_frame   = new_write & new_eop & new_drop;
     assign stat_corrupted_frame = word_corrupt;
-    assign stat_new_frame       = new_take & new_sop & ~new_cut;
-    assign stat_cut_frame       = word_cut;
+    assign stat_new_frame       = new_write & new_eop;
+    assign stat_cut_frame       = word_cut | ((send == SEND_NEW) & new_eop & ~new_write);
 
 endmodule
