@@ -136,6 +136,10 @@ CONTROL.STOP while such a CONTROL.START waits         The engine stops before it
                                                       abandoned
 NAK during a replay                                   The replay restarts from the new NAK's
                                                       sequence number, 11 cycles after its eop
+Control frame within three cycles after a NAK         The NAK still replays from its own
+                                                      sequence number 11 cycles after its eop.
+                                                      A later NAK restarts that replay 11
+                                                      cycles after its own eop
 ACK timeout during a replay                           Cannot happen: the timer is held during a
                                                       replay
 ACK and NAK in one control frame                      The ACK part is applied first, then the NAK

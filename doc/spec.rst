@@ -396,8 +396,10 @@ e within oldest to next (both included)        Frames before e are acknowledged:
                                                the ACK timer restarts
 e outside that range                           The ACK part is ignored and counted in
                                                ``rx_ack_invalid``
-NAK set, oldest <= e < next as it stood when   Replay from e (section 5.5), after the ACK
-the descriptor read was issued (cycle 2)       part
+NAK set, oldest <= e < next as they stood      Replay from e (section 5.5), after the ACK
+when the descriptor read was issued (cycle     part
+2), and e not behind the oldest frame left
+by the ACK parts of earlier control frames
 NAK set, e equal to next at that cycle         ACK part only
 NAK set, e outside the window                  Ignored, counted in ``rx_nak_invalid``
 Credit totals                                  Always taken as the partner's returned totals
@@ -593,8 +595,8 @@ limit of 12. The stages are listed below.
 Cycle  Stage
 ====== ====================================================================================
 1      Input register
-2      FCS stage 1. Opcode and expected sequence decoded, descriptor read issued
-       (reads win over buffered writes), window end recorded
+2      FCS stage 1. Opcode, NAK flag and expected sequence decoded, descriptor read
+       issued (reads win over buffered writes), oldest and next recorded with it
 3, 4   FCS stages 2 and 3
 5      FCS and window check, replay commit, ring unit addresses from the offset
 6      Bank input registers of the read window and the packer. Read enables and rows at
@@ -617,6 +619,14 @@ Descriptors of the following frames are prefetched from the even and odd banks
 one per cycle, so back-to-back 64-byte frames replay at one word per cycle. Each
 descriptor bank has a four-entry write buffer with read bypass, so a write waits
 for a free cycle and is never lost.
+
+The NAK flag is taken at cycle 2 ahead of the FCS check. A control frame with
+the flag set takes a replay context of its own for its descriptor read and
+prefetch, and four contexts hold the running replay and a NAK at each of cycles
+3 to 5. NAKs on consecutive cycles therefore each reach cycle 11 with their own
+first word. The read of a control frame without the flag only serves the free
+pointer and waits behind the replay prefetch, so control frames on consecutive
+cycles never leave an idle cycle inside a replay.
 
 8.2 Received frame end to link control word
 -------------------------------------------

@@ -62,6 +62,7 @@ module cowra_llr #(
     // Receive decoder
     logic         nak_hint_valid;
     logic [11:0]  nak_hint_seq;
+    logic         nak_hint_flag;
     logic         ctl_valid;
     logic [11:0]  ctl_expect;
     logic         ctl_nak;
@@ -290,6 +291,7 @@ module cowra_llr #(
         .rx_error       (rx_error),
         .nak_hint_valid (nak_hint_valid),
         .nak_hint_seq   (nak_hint_seq),
+        .nak_hint_flag  (nak_hint_flag),
         .ctl_valid      (ctl_valid),
         .ctl_expect     (ctl_expect),
         .ctl_nak        (ctl_nak),
@@ -427,6 +429,7 @@ module cowra_llr #(
         .rst                 (rst),
         .nak_hint_valid      (nak_hint_valid),
         .nak_hint_seq        (nak_hint_seq),
+        .nak_hint_flag       (nak_hint_flag),
         .ctl_valid           (ctl_valid),
         .ctl_expect          (ctl_expect),
         .ctl_nak             (ctl_nak),

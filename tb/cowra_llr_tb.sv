@@ -689,16 +689,19 @@ module cowra_llr_tb;
     check_ack_ahead();
     check_buffered_naks();
     check_replay_holes();
+    check_close_naks();
+    check_nak_entering();
+    check_replay_bursts();
     check_stats("nak_stress");
     check_window("nak_stress");
     if (naks < 8) fail("fewer than 8 NAKs");
   endtask
 
-  // Bursts of ACKs during a replay of 64-byte frames take the descriptor
-  // banks from the replay's prefetch and leave holes in the replayed words.
-  // The burst moves over the end of the replay from trial to trial, so some
-  // holes fall after the last word is issued. New frames wait in the
-  // generator meanwhile and must not start in such a hole (spec 4.1, 5.5).
+  // Bursts of ACKs during a replay of 64-byte frames. The burst moves over
+  // the end of the replay from trial to trial, while the ACKs' descriptor
+  // reads take the banks that the prefetch leaves. New frames wait in the
+  // generator meanwhile and must not start before the last replayed word
+  // (spec 4.1, 5.5).
   task automatic check_replay_holes();
     new_script();
     add_send(1500, 64, 0, 4);
@@ -759,6 +762,133 @@ module cowra_llr_tb;
     end
     wait_engine_idle(50);
     settle("nak_stress ACKs ahead");
+  endtask
+
+  // ===========================================================================
+  // nak_stress: control frames close behind a NAK
+  // ===========================================================================
+  // A NAK of n followed 1 to 3 cycles later by an ACK of n + 3, a NAK of n
+  // or a NAK of n + 3, then runs of three and four NAKs on consecutive
+  // cycles. Every NAK inside the window replays from its own number 11
+  // cycles after its eop, so each one restarts the replay of the one before
+  // (spec 5.2, 5.5, 8.1, interface section 3).
+  task automatic check_close_naks();
+    new_script();
+    add_send(900, 64, 0, 4);
+    u_partner.acks_on = 0;
+    start_engine();
+    for (int trial = 0; trial < 11; trial++) begin
+      int base;
+      int n;
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 10) @(negedge core_clk);
+      base = u_score.oldest;
+      n = seq_add(base, 2);
+      u_partner.send_control(n, 1'b1);
+      if (trial < 9) begin
+        repeat (trial / 3) @(negedge core_clk);
+        case (trial % 3)
+          0: u_partner.send_control(seq_add(n, 3), 1'b0);
+          1: u_partner.send_control(n, 1'b1);
+          default: u_partner.send_control(seq_add(n, 3), 1'b1);
+        endcase
+      end else begin
+        for (int k = 1; k < trial - 6; k++) u_partner.send_control(seq_add(n, k), 1'b1);
+      end
+      wait_cycles(40);
+    end
+    wait_engine_idle(50);
+    settle("nak_stress close NAKs");
+  endtask
+
+  // ACK of frame e 1 to 3 cycles ahead of a NAK of e, with the NAK's eop
+  // swept from 10 cycles before to 4 cycles after the east sop of e, so that
+  // in some trials e enters the window only after the NAK's descriptor read.
+  // Then runs of ACKs of a frame just past the window, one per cycle, ending
+  // in a NAK of it once it has entered. A replay must start only from a
+  // frame that was in the window at the NAK's read, and every replayed frame
+  // must carry its own content (spec 5.2, 5.5).
+  task automatic check_nak_entering();
+    new_script();
+    add_send(700, 320, 0, 2);
+    u_partner.acks_on = 0;
+    start_engine();
+    for (int trial = 0; trial < 45; trial++) begin
+      int index = 20 + 12 * trial;
+      int lead  = 1 + trial / 15;
+      int shift = trial % 15 - 10;
+      int e;
+      while (u_score.first_sop_cycle[index - 4] < 0) @(negedge core_clk);
+      e = seq_add(u_score.seq_base, index);
+      while (int'(cycle) < u_score.first_sop_cycle[index - 4] + 20 + shift - lead) @(negedge core_clk);
+      u_partner.send_control(e, 1'b0);
+      repeat (lead) @(negedge core_clk);
+      u_partner.send_control(e, 1'b1);
+      resync_oldest(e);
+    end
+    wait_engine_idle(50);
+    settle("nak_stress NAK of an entering frame");
+
+    new_script();
+    add_send(300, 64, 0, 2);
+    start_engine();
+    for (int trial = 0; trial < 6; trial++) begin
+      int e;
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 8) @(negedge core_clk);
+      e = seq_add(u_score.seen_next, 1 + trial % 2);
+      for (int k = 0; k < 12; k++) u_partner.send_control(e, 1'b0);
+      u_partner.send_control(e, 1'b1);
+      resync_oldest(e);
+    end
+    wait_engine_idle(50);
+    settle("nak_stress ACK runs past the window");
+  endtask
+
+  // Frame e is surely in the window 40 cycles on, so a second ACK of it
+  // leaves the port and the scoreboard with the same oldest frame, whether
+  // the first ACK came before e entered or not.
+  task automatic resync_oldest(int e);
+    wait_cycles(40);
+    u_partner.send_control(e, 1'b0);
+    wait_cycles(10);
+  endtask
+
+  // Bursts of 2 to 9 ACKs on consecutive cycles, each acknowledging 1 to 5
+  // more frames, 40 cycles into a replay of about 120 frames of 64 bytes.
+  // The replay must leave no idle cycle east (spec 8.1).
+  task automatic check_replay_bursts();
+    new_script();
+    add_send(1400, 64, 0, 4);
+    u_partner.acks_on = 0;
+    start_engine();
+    for (int trial = 0; trial < 8; trial++) begin
+      int n;
+      int acked;
+      int idle = 0;
+      int replay_cycle;
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
+      n = seq_add(u_score.definite_next, -120);
+      u_partner.send_control(n, 1'b1);
+      do @(negedge core_clk);
+      while (!(tx_valid === 1'b1 && tx_sop === 1'b1 && field16(tx_data, 12) == ETHERTYPE_LLR
+               && lane(tx_data, 14) == 8'h01 && (field16(tx_data, 16) & 12'hFFF) == n));
+      replay_cycle = cycle;
+      acked = n;
+      for (int k = 1; k < 110; k++) begin
+        @(negedge core_clk);
+        if (tx_valid !== 1'b1) idle++;
+        if (k == 40)
+          for (int j = 0; j < 2 + trial; j++) begin
+            acked = seq_add(acked, 1 + (j + trial) % 5);
+            u_partner.send_control(acked, 1'b0);
+          end
+      end
+      if (idle != 0)
+        fail($sformatf("%0d idle cycles east inside the replay from seq %0d that started at cycle %0d (spec 8.1)",
+                       idle, n, replay_cycle));
+      wait_cycles(20);
+    end
+    wait_engine_idle(80);
+    settle("nak_stress ACK bursts in a replay");
   endtask
 
   // ===========================================================================

@@ -470,7 +470,13 @@ module scoreboard (
 
   task automatic replay_start(bit from_nak);
     int idx = index_of(east_seq);
-    if (seq_distance(east_seq, stream_seq) > WINDOW_FRAMES || idx < 0) begin
+    // A NAK close behind another may restart its replay ahead of the frames
+    // replayed so far, from a frame already sent once
+    int  lead  = seq_distance(stream_seq, east_seq);
+    bit  ahead = from_nak && lead > 0 && lead < WINDOW_FRAMES && stream_index + lead < planned
+                 && first_sop_cycle[stream_index + lead] >= 0;
+    if (ahead) idx = stream_index + lead;
+    if ((!ahead && seq_distance(east_seq, stream_seq) > WINDOW_FRAMES) || idx < 0) begin
       fail($sformatf("DATA seq %0d at the east port, stream at seq %0d (spec 5.5)", east_seq, stream_seq));
       east_kind = 4;
       return;

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module descriptor_bank #(
-    parameter int DEPTH = 4
+    parameter int DEPTH   = 4,
+    parameter int SOURCES = 4
 ) (
     input  logic             clk,
     input  logic             rst,
@@ -14,11 +15,11 @@ module descriptor_bank #(
     input  logic [33:0]      write_data,
     output logic [2:0]       buffered,
 
-    // Read in this cycle, chosen by the caller among four sources
+    // Read in this cycle, chosen by the caller among its sources
     input  logic             read_valid,
     input  logic [7:0]       read_row,
-    input  logic [3:0][7:0]  read_candidates,
-    input  logic [3:0]       read_choice,
+    input  logic [SOURCES-1:0][7:0] read_candidates,
+    input  logic [SOURCES-1:0]      read_choice,
 
     // Port to the bank wrapper
     output logic             bank_read,
@@ -116,7 +117,7 @@ module descriptor_bank #(
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
             bypass_match[i] = 1'b0;
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < SOURCES; k++) begin
                 bypass_match[i] |= read_choice[k] && (entry_row[i] == read_candidates[k]);
             end
             bypass_match[i] &= entry_valid[i];

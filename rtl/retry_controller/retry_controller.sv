@@ -9,6 +9,7 @@ module retry_controller (
     // Receive side
     input  logic         nak_hint_valid,
     input  logic [11:0]  nak_hint_seq,
+    input  logic         nak_hint_flag,
     input  logic         ctl_valid,
     input  logic [11:0]  ctl_expect,
     input  logic         ctl_nak,
@@ -91,29 +92,37 @@ module retry_controller (
     assign ack_apply     = ctl_valid & ack_in_window;
 
     // =========================================================================
-    // Shadow pipeline for the NAK in flight
+    // Shadow pipeline of the NAKs in flight
     // =========================================================================
-    // Every control frame opens a shadow at cycle 2, since the NAK flag is
-    // known only with the FCS at cycle 5. The newest control frame takes the
-    // shadow, which costs nothing for a partner that sends a NAK once per
-    // expected sequence number.
-    logic        shadow_busy;
-    logic [3:1]  shadow_age;
-    logic        shadow_first_issue;
-    logic [3:1]  window_end_hint;
-    logic        shadow_extend;
-    logic        shadow_timeout;
-    logic [11:0] shadow_seq;
-    logic [11:0] shadow_end;
-    logic        active_index;
-    logic        shadow_index;
-    logic        active_index_next;
-    logic        restart_index;
-    logic        hint_read;
-    logic        probe_read;
-    logic [11:0] hint_seq;
-    logic        timeout_fire;
-    logic        timeout_inject;
+    // A control frame whose NAK flag is set opens a shadow at cycle 2 with a
+    // context of its own, because its FCS is known only at cycle 5. Stages 1
+    // to 3 hold the shadows at cycles 3 to 5, one per cycle, so up to three
+    // shadows and the running replay hold the four contexts.
+    localparam int CONTEXTS = 4;
+
+    logic [3:1]        shadow_age;
+    logic [3:1][1:0]   shadow_context;
+    logic [3:1][11:0]  shadow_number;
+    logic [3:1][11:0]  shadow_base;
+    logic [3:1]        shadow_inside;
+    logic [3:1]        shadow_timed;
+    logic [3:1]        window_end_hint;
+    logic              shadow_busy;
+    logic              shadow_timeout;
+    logic              timeout_held;
+    logic [11:0]       shadow_seq;
+    logic [1:0]        active_index;
+    logic [1:0]        active_index_next;
+    logic [1:0]        restart_index;
+    logic [1:0]        idle_index;
+    logic [CONTEXTS-1:0] context_held;
+    logic              hint_read;
+    logic              probe_read;
+    logic              probe_grant;
+    logic [11:0]       hint_seq;
+    logic              hint_inside;
+    logic              timeout_fire;
+    logic              timeout_inject;
 
     logic        check_current;
     logic        check_previous;
@@ -122,8 +131,11 @@ module retry_controller (
     logic        check_selected;
     logic        commit;
 
-    // Bound checks at cycle 4, for the oldest as it stands and for the oldest
-    // that the control frame one cycle ahead may set at the end of the cycle
+    // Window check. The read of cycle 2 is valid when e lay inside the
+    // window then. At cycle 4 e must not be behind the oldest frame as it
+    // stands, or as the control frame one cycle ahead may set it at the end
+    // of the cycle. All distances are taken from the oldest frame recorded
+    // with the read, so an ACK of a frame that entered later cannot wrap them.
     function automatic logic in_range(input logic [11:0] value, input logic [11:0] base, input logic [11:0] limit);
         logic [11:0] offset;
         logic [11:0] span;
@@ -132,98 +144,123 @@ module retry_controller (
         return offset < span;
     endfunction
 
-    assign shadow_index      = ~active_index;
-    assign check_current     = in_range(shadow_seq, oldest, shadow_end);
-    assign check_previous    = in_range(shadow_seq, ctl_expect, shadow_end);
-    assign check_selected    = ack_applied ? check_previous_q : check_current_q;
-    assign commit            = shadow_age[3] & check_selected
-                             & (shadow_timeout | (ctl_valid & ctl_nak));
-    assign active_index_next = commit ? shadow_index : active_index;
-    assign restart_index     = ~active_index_next;
+    function automatic logic not_behind(input logic [11:0] value, input logic [11:0] base, input logic [11:0] floor);
+        logic [11:0] offset;
+        logic [11:0] moved;
+        offset = value - base;
+        moved  = floor - base;
+        return offset >= moved;
+    endfunction
 
-    // A control frame with the same expected sequence as the one in flight
-    // shares its descriptor chain, so a NAK followed closely by an ACK of the
-    // same frame keeps its replay, and an ACK that leaves the oldest frame in
-    // place keeps a timeout replay.
-    assign shadow_busy    = (shadow_age != 3'd0);
-    assign shadow_extend  = nak_hint_valid & shadow_busy & ~commit & (nak_hint_seq == shadow_seq);
-    assign timeout_inject = timeout_fire & ~nak_hint_valid & ~shadow_busy & ~replay_running;
-    assign probe_read     = (nak_hint_valid & (nak_hint_seq != next)) | timeout_inject;
-    assign hint_read      = probe_read & ~shadow_extend;
     assign hint_seq       = nak_hint_valid ? nak_hint_seq : oldest;
+    assign hint_inside    = in_range(hint_seq, oldest, next);
+    assign check_current  = shadow_inside[2] & not_behind(shadow_number[2], shadow_base[2], oldest);
+    assign check_previous = shadow_inside[2] & not_behind(shadow_number[2], shadow_base[2], ctl_expect);
+    assign check_selected = ack_applied ? check_previous_q : check_current_q;
+    assign commit         = shadow_age[3] & check_selected
+                          & (shadow_timed[3] | (ctl_valid & ctl_nak));
+
+    assign shadow_seq     = shadow_number[3];
+    assign shadow_timeout = shadow_timed[3];
+    assign shadow_busy    = (shadow_age != 3'd0);
+    assign timeout_held   = |(shadow_age & shadow_timed);
+
+    // Only a NAK, or a timeout, takes a shadow. Other control frames read
+    // the descriptor of e for the free pointer, after the replay prefetch.
+    assign timeout_inject = timeout_fire & ~nak_hint_valid & ~shadow_busy & ~running;
+    assign hint_read      = (nak_hint_valid & nak_hint_flag & (nak_hint_seq != next)) | timeout_inject;
+    assign probe_read     = nak_hint_valid & ~nak_hint_flag & (nak_hint_seq != next);
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            shadow_age         <= 3'd0;
-            shadow_first_issue <= 1'b0;
-            window_end_hint    <= 3'd0;
-            shadow_timeout     <= 1'b0;
-            shadow_seq         <= 12'd0;
-            shadow_end         <= 12'd0;
-            check_current_q    <= 1'b0;
-            check_previous_q   <= 1'b0;
-            ack_applied        <= 1'b0;
+            shadow_age       <= 3'd0;
+            window_end_hint  <= 3'd0;
+            check_current_q  <= 1'b0;
+            check_previous_q <= 1'b0;
+            ack_applied      <= 1'b0;
         end else begin
-            ack_applied        <= ack_apply;
-            window_end_hint    <= {window_end_hint[2:1], nak_hint_valid & (nak_hint_seq == next)};
-            check_current_q    <= check_current;
-            check_previous_q   <= check_previous;
-            if (hint_read) begin
-                shadow_age         <= 3'b001;
-                shadow_first_issue <= 1'b1;
-                shadow_timeout     <= ~nak_hint_valid;
-                shadow_seq         <= hint_seq;
-                shadow_end         <= next;
-            end else if (commit) begin
-                shadow_age <= 3'b000;
-            end else begin
-                shadow_age <= {shadow_age[2:1], shadow_extend};
-            end
-            if (shadow_age[2] && !hint_read) begin
-                shadow_first_issue <= 1'b0;
-            end
+            shadow_age       <= {shadow_age[2:1], hint_read};
+            window_end_hint  <= {window_end_hint[2:1], nak_hint_valid & (nak_hint_seq == next)};
+            check_current_q  <= check_current;
+            check_previous_q <= check_previous;
+            ack_applied      <= ack_apply;
         end
     end
+
+    always_ff @(posedge clk) begin
+        shadow_context[1] <= restart_index;
+        shadow_number[1]  <= hint_seq;
+        shadow_base[1]    <= oldest;
+        shadow_inside[1]  <= hint_inside;
+        shadow_timed[1]   <= ~nak_hint_valid;
+        for (int s = 2; s <= 3; s++) begin
+            shadow_context[s] <= shadow_context[s-1];
+            shadow_number[s]  <= shadow_number[s-1];
+            shadow_base[s]    <= shadow_base[s-1];
+            shadow_inside[s]  <= shadow_inside[s-1];
+            shadow_timed[s]   <= shadow_timed[s-1];
+        end
+    end
+
+    // Context choice at cycle 2. A context held by no shadow and no running
+    // replay is taken. When all four are held, the one that this cycle's
+    // commit decision leaves free is taken, as for two contexts.
+    always_comb begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+            context_held[c] = (running & (active_index == 2'(c)));
+            for (int s = 1; s <= 3; s++) begin
+                context_held[c] |= shadow_age[s] & (shadow_context[s] == 2'(c));
+            end
+        end
+        idle_index = 2'd0;
+        for (int c = CONTEXTS - 1; c >= 0; c--) begin
+            if (!context_held[c]) idle_index = 2'(c);
+        end
+    end
+
+    assign active_index_next = commit ? shadow_context[3] : active_index;
+    assign restart_index     = (context_held != '1) ? idle_index
+                             : (commit ? active_index : shadow_context[3]);
 
     // =========================================================================
     // Replay contexts
     // =========================================================================
-    logic [1:0]        context_restart;
-    logic [1:0]        context_prefetch;
-    logic [1:0]        context_request;
-    logic [1:0][11:0]  context_seq;
-    logic [1:0]        context_grant;
-    logic [1:0]        context_landing;
-    logic [1:0][33:0]  context_data;
-    logic [1:0]        context_issue;
-    logic [1:0]        context_hold;
-    logic [1:0]        word_valid;
-    logic [1:0][14:0]  word_address;
-    logic [1:0]        word_sop;
-    logic [1:0]        word_eop;
-    logic [1:0][5:0]   word_empty;
-    logic [1:0]        word_first;
-    logic [1:0]        context_boundary;
-    logic [1:0]        context_done;
-    logic [1:0][1:0]   context_generation;
-    logic              issue_index;
-    logic              running;
-    logic              running_next;
-    logic              replay_end;
+    logic [CONTEXTS-1:0]        context_restart;
+    logic [CONTEXTS-1:0]        context_prefetch;
+    logic [CONTEXTS-1:0]        context_request;
+    logic [CONTEXTS-1:0][11:0]  context_seq;
+    logic [CONTEXTS-1:0]        context_grant;
+    logic [CONTEXTS-1:0]        context_landing;
+    logic [CONTEXTS-1:0][33:0]  context_data;
+    logic [CONTEXTS-1:0]        context_issue;
+    logic [CONTEXTS-1:0]        context_hold;
+    logic [CONTEXTS-1:0]        word_valid;
+    logic [CONTEXTS-1:0][14:0]  word_address;
+    logic [CONTEXTS-1:0]        word_sop;
+    logic [CONTEXTS-1:0]        word_eop;
+    logic [CONTEXTS-1:0][5:0]   word_empty;
+    logic [CONTEXTS-1:0]        word_first;
+    logic [CONTEXTS-1:0]        context_boundary;
+    logic [CONTEXTS-1:0]        context_done;
+    logic [CONTEXTS-1:0][1:0]   context_generation;
+    logic [1:0]                 issue_index;
+    logic                       running;
+    logic                       running_next;
+    logic                       replay_end;
 
     assign issue_index = active_index_next;
 
     always_comb begin
-        for (int c = 0; c < 2; c++) begin
-            context_restart[c]  = hint_read & (restart_index == c[0]);
-            context_prefetch[c] = ((c[0] == shadow_index) & shadow_busy) | ((c[0] == active_index) & running);
-            context_issue[c]    = ((c[0] == shadow_index) & shadow_age[2] & shadow_first_issue)
-                                | ((c[0] == issue_index) & (running | commit));
-            context_hold[c]     = (c[0] == issue_index) & gap_request & running & ~commit;
+        for (int c = 0; c < CONTEXTS; c++) begin
+            context_restart[c]  = hint_read & (restart_index == 2'(c));
+            context_prefetch[c] = context_held[c];
+            context_issue[c]    = (shadow_age[2] & (shadow_context[2] == 2'(c)))
+                                | ((issue_index == 2'(c)) & (running | commit));
+            context_hold[c]     = (issue_index == 2'(c)) & gap_request & running & ~commit;
         end
     end
 
-    for (genvar c = 0; c < 2; c++) begin : g_context
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
         replay_context u_context (
             .clk             (clk),
             .rst             (rst),
@@ -251,21 +288,25 @@ module retry_controller (
 
     assign gap_grant = running & ~commit & gap_request & context_boundary[issue_index];
 
-    // Active word for the read window
-    assign active_valid   = word_valid[issue_index] & (running | commit);
-    assign active_address = word_address[issue_index];
-    assign active_sop     = word_sop[issue_index];
-    assign active_eop     = word_eop[issue_index];
-    assign active_empty   = word_empty[issue_index];
-    assign active_first   = word_first[issue_index];
+    // Active word for the read window. Both candidates come from registered
+    // indices and the commit only picks one.
+    logic [1:0] committing_index;
 
-    // First word of the NAK in flight
-    assign shadow_valid   = shadow_age[2] & shadow_first_issue & word_valid[shadow_index];
-    assign shadow_address = word_address[shadow_index];
-    assign shadow_sop     = word_sop[shadow_index];
-    assign shadow_eop     = word_eop[shadow_index];
-    assign shadow_empty   = word_empty[shadow_index];
-    assign shadow_first   = word_first[shadow_index];
+    assign committing_index = shadow_context[3];
+    assign active_valid   = commit ? word_valid[committing_index] : (word_valid[active_index] & running);
+    assign active_address = commit ? word_address[committing_index] : word_address[active_index];
+    assign active_sop     = commit ? word_sop[committing_index] : word_sop[active_index];
+    assign active_eop     = commit ? word_eop[committing_index] : word_eop[active_index];
+    assign active_empty   = commit ? word_empty[committing_index] : word_empty[active_index];
+    assign active_first   = commit ? word_first[committing_index] : word_first[active_index];
+
+    // First word of the shadow at cycle 4
+    assign shadow_valid   = shadow_age[2] & word_valid[shadow_context[2]];
+    assign shadow_address = word_address[shadow_context[2]];
+    assign shadow_sop     = word_sop[shadow_context[2]];
+    assign shadow_eop     = word_eop[shadow_context[2]];
+    assign shadow_empty   = word_empty[shadow_context[2]];
+    assign shadow_first   = word_first[shadow_context[2]];
     assign use_shadow     = commit;
 
     assign replay_end   = running & ~commit & context_done[active_index];
@@ -273,7 +314,7 @@ module retry_controller (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            active_index <= 1'b0;
+            active_index <= 2'd0;
             running      <= 1'b0;
         end else begin
             active_index <= active_index_next;
@@ -288,28 +329,41 @@ module retry_controller (
     assign replay_commit       = commit;
 
     // =========================================================================
-    // Descriptor reads: NAK, prefetch, buffered write, free
+    // Descriptor reads: NAK, prefetch, ACK probe, buffered write, free
     // =========================================================================
-    typedef enum logic [1:0] {
-        READ_CONTEXT0 = 2'd0,
-        READ_CONTEXT1 = 2'd1,
-        READ_FREE     = 2'd2,
-        READ_PROBE    = 2'd3
+    // Sources in priority order: the shadow's first read, the shadows'
+    // prefetch from the oldest shadow down, the running replay's prefetch,
+    // the probe of an ACK and the background free. The probe comes after the
+    // prefetch, so control frames in a row never hold a replay of short
+    // frames, and an ACK without its probe is freed in the background.
+    localparam int SOURCES = CONTEXTS + 2;
+    localparam int SOURCE_HINT = 0;
+    localparam int SOURCE_FREE = CONTEXTS + 1;
+
+    typedef enum logic [2:0] {
+        READ_CONTEXT0 = 3'd0,
+        READ_CONTEXT1 = 3'd1,
+        READ_CONTEXT2 = 3'd2,
+        READ_CONTEXT3 = 3'd3,
+        READ_FREE     = 3'd4,
+        READ_PROBE    = 3'd5
     } read_kind_t;
 
-    logic [1:0]        read_valid;
-    logic [1:0][7:0]   read_row;
-    logic [1:0][3:0]   read_choice;
-    logic [3:0][7:0]   read_candidates;
-    read_kind_t [1:0]  read_kind;
-    logic [1:0][1:0]   read_generation;
-    logic [1:0][11:0]  read_free_seq;
-    logic [1:0][11:0]  stage1_free_seq;
-    logic [1:0][11:0]  stage2_free_seq;
-    logic              free_request;
-    logic [1:0]        free_grant;
-    logic [1:0]        write_valid;
-    logic [1:0][2:0]   buffered;
+    logic [1:0]                     read_valid;
+    logic [1:0][7:0]                read_row;
+    logic [1:0][SOURCES-1:0]        read_choice;
+    logic [SOURCES-1:0][7:0]        read_candidates;
+    read_kind_t [1:0]               read_kind;
+    logic [1:0][1:0]                read_generation;
+    logic [1:0][11:0]               read_free_seq;
+    logic [1:0][11:0]               stage1_free_seq;
+    logic [1:0][11:0]               stage2_free_seq;
+    logic                           free_request;
+    logic [1:0]                     free_grant;
+    logic [1:0]                     write_valid;
+    logic [1:0][2:0]                buffered;
+    logic [3:0][1:0]                rank_index;
+    logic [3:0]                     rank_valid;
 
     logic [1:0]        bank_read;
     logic [1:0]        bank_write;
@@ -327,48 +381,63 @@ module retry_controller (
 
     assign free_request = (free_issue != oldest);
 
-    // Rows of the four read sources in priority order, each compared with
-    // the write buffers in parallel. read_choice names the source taken.
-    assign read_candidates = {free_issue[8:1], context_seq[active_index][8:1],
-                              context_seq[shadow_index][8:1], hint_seq[8:1]};
+    // Each source row is compared with the write buffers in parallel, and
+    // read_choice names the source taken
+    always_comb begin
+        read_candidates[SOURCE_HINT] = hint_seq[8:1];
+        for (int c = 0; c < CONTEXTS; c++) begin
+            read_candidates[c + 1] = context_seq[c][8:1];
+        end
+        read_candidates[SOURCE_FREE] = free_issue[8:1];
+    end
+
+    // Prefetch ranks: shadows at cycles 5, 4 and 3, then the running replay
+    assign rank_index = {active_index, shadow_context[1], shadow_context[2], shadow_context[3]};
+    assign rank_valid = {running, shadow_age[1], shadow_age[2], shadow_age[3]};
 
     always_comb begin
-        context_grant = 2'b00;
+        context_grant = '0;
         free_grant    = 2'b00;
+        probe_grant   = 1'b0;
         for (int p = 0; p < 2; p++) begin
             read_valid[p]      = 1'b0;
             read_row[p]        = 8'd0;
-            read_choice[p]     = 4'b0000;
+            read_choice[p]     = '0;
             read_kind[p]       = READ_FREE;
             read_generation[p] = 2'd0;
             read_free_seq[p]   = 12'd0;
-            if (probe_read && (hint_seq[0] == p[0])) begin
-                read_valid[p]      = 1'b1;
-                read_row[p]        = hint_seq[8:1];
-                read_choice[p]     = 4'b0001;
-                read_kind[p]       = hint_read ? read_kind_t'({1'b0, restart_index}) : READ_PROBE;
-                read_generation[p] = context_generation[restart_index] + 2'd1;
-            end else if (context_request[shadow_index] && (context_seq[shadow_index][0] == p[0])) begin
-                read_valid[p]                = 1'b1;
-                read_row[p]                  = context_seq[shadow_index][8:1];
-                read_choice[p]               = 4'b0010;
-                read_kind[p]                 = read_kind_t'({1'b0, shadow_index});
-                read_generation[p]           = context_generation[shadow_index];
-                context_grant[shadow_index]  = 1'b1;
-            end else if (context_request[active_index] && (context_seq[active_index][0] == p[0])) begin
-                read_valid[p]                = 1'b1;
-                read_row[p]                  = context_seq[active_index][8:1];
-                read_choice[p]               = 4'b0100;
-                read_kind[p]                 = read_kind_t'({1'b0, active_index});
-                read_generation[p]           = context_generation[active_index];
-                context_grant[active_index]  = 1'b1;
-            end else if ((buffered[p] == 3'd0) && free_request && (free_issue[0] == p[0])) begin
-                read_valid[p]    = 1'b1;
-                read_row[p]      = free_issue[8:1];
-                read_choice[p]   = 4'b1000;
-                read_kind[p]     = READ_FREE;
-                read_free_seq[p] = free_issue;
-                free_grant[p]    = 1'b1;
+            if (hint_read && (hint_seq[0] == p[0])) begin
+                read_valid[p]              = 1'b1;
+                read_row[p]                = hint_seq[8:1];
+                read_choice[p][SOURCE_HINT] = 1'b1;
+                read_kind[p]               = read_kind_t'({1'b0, restart_index});
+                read_generation[p]         = context_generation[restart_index] + 2'd1;
+            end else begin
+                for (int r = 0; r < 4; r++) begin
+                    if (!read_valid[p] && rank_valid[r] && context_request[rank_index[r]]
+                        && (context_seq[rank_index[r]][0] == p[0])) begin
+                        read_valid[p]                       = 1'b1;
+                        read_row[p]                         = context_seq[rank_index[r]][8:1];
+                        read_choice[p][int'(rank_index[r]) + 1] = 1'b1;
+                        read_kind[p]                        = read_kind_t'({1'b0, rank_index[r]});
+                        read_generation[p]                  = context_generation[rank_index[r]];
+                        context_grant[rank_index[r]]        = 1'b1;
+                    end
+                end
+                if (!read_valid[p] && probe_read && (hint_seq[0] == p[0])) begin
+                    read_valid[p]               = 1'b1;
+                    read_row[p]                 = hint_seq[8:1];
+                    read_choice[p][SOURCE_HINT] = 1'b1;
+                    read_kind[p]                = READ_PROBE;
+                    probe_grant                 = 1'b1;
+                end else if (!read_valid[p] && (buffered[p] == 3'd0) && free_request && (free_issue[0] == p[0])) begin
+                    read_valid[p]               = 1'b1;
+                    read_row[p]                 = free_issue[8:1];
+                    read_choice[p][SOURCE_FREE] = 1'b1;
+                    read_kind[p]                = READ_FREE;
+                    read_free_seq[p]            = free_issue;
+                    free_grant[p]               = 1'b1;
+                end
             end
         end
     end
@@ -380,7 +449,9 @@ module retry_controller (
     end
 
     for (genvar p = 0; p < 2; p++) begin : g_descriptor
-        descriptor_bank u_buffer (
+        descriptor_bank #(
+            .SOURCES         (SOURCES)
+        ) u_buffer (
             .clk             (clk),
             .rst             (rst),
             .write_valid     (write_valid[p]),
@@ -445,7 +516,7 @@ module retry_controller (
             stage2_generation <= stage1_generation;
             stage1_free_seq   <= read_free_seq;
             stage2_free_seq   <= stage1_free_seq;
-            for (int c = 0; c < 2; c++) begin
+            for (int c = 0; c < CONTEXTS; c++) begin
                 if (context_restart[c]) begin
                     context_generation[c] <= context_generation[c] + 2'd1;
                 end
@@ -461,7 +532,7 @@ module retry_controller (
     // clears the context state, and a first word issued from it is replaced in
     // the read window before the commit can use it.
     always_comb begin
-        context_landing = 2'b00;
+        context_landing = '0;
         context_data    = '0;
         free_landing    = 1'b0;
         free_length     = 14'd0;
@@ -470,8 +541,8 @@ module retry_controller (
                 free_landing = 1'b1;
                 free_length  = read_data[p][18:5];
             end
-            for (int c = 0; c < 2; c++) begin
-                if (stage2_valid[p] && (stage2_kind[p] == read_kind_t'({1'b0, c[0]}))
+            for (int c = 0; c < CONTEXTS; c++) begin
+                if (stage2_valid[p] && (stage2_kind[p] == read_kind_t'(c))
                     && (stage2_generation[p] == context_generation[c])) begin
                     context_landing[c] = 1'b1;
                     context_data[c]    = read_data[p];
@@ -483,7 +554,7 @@ module retry_controller (
     // =========================================================================
     // Frees on ACK
     // =========================================================================
-    // Every control frame's descriptor read at cycle 2 returns the offset of
+    // The descriptor read of a control frame at cycle 2 returns the offset of
     // frame e, which is where the free pointer goes when its ACK moves the
     // oldest frame to e. Frees then need no read of their own, because a
     // partner that acknowledges every frame would otherwise keep both banks
@@ -525,7 +596,8 @@ module retry_controller (
                 entered_length <= enter_length;
             end
 
-            probe_valid[3]     <= nak_hint_valid & (probe_behind <= 12'd512);
+            probe_valid[3]     <= nak_hint_valid & (probe_behind <= 12'd512)
+                                & ((probe_behind == 12'd0) | hint_read | probe_grant);
             probe_from_read[3] <= nak_hint_valid & (probe_behind != 12'd0);
             probe_seq[3]       <= nak_hint_seq;
             probe_offset[3]    <= end_offset;
@@ -598,7 +670,7 @@ module retry_controller (
     // A new timeout value takes effect one cycle later.
     assign timer_step   = {1'b0, timer} + 21'd1;
     assign timer_clear  = (ack_apply && (ctl_expect != oldest)) || replay_end || commit;
-    assign timer_count  = (oldest != next) && !running && !(shadow_busy && shadow_timeout) && !timeout_fire;
+    assign timer_count  = (oldest != next) && !running && !timeout_held && !timeout_fire;
     assign timeout_fire = timer_reached & (oldest != next);
 
     always_ff @(posedge clk) begin

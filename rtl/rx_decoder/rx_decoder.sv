@@ -15,6 +15,7 @@ module rx_decoder (
 
   output logic         nak_hint_valid,
   output logic [11:0]  nak_hint_seq,
+  output logic         nak_hint_flag,
 
   output logic         ctl_valid,
   output logic [11:0]  ctl_expect,
@@ -170,7 +171,10 @@ module rx_decoder (
     end
   end
 
-  assign nak_hint_seq = frame_field[11:0];
+  // The NAK flag is taken before the FCS check, so it may belong to a bad
+  // frame. The retry controller only uses it to choose its reads.
+  assign nak_hint_seq  = frame_field[11:0];
+  assign nak_hint_flag = frame_nak;
 
   // ===========================================================================
   // Cycles 2 to 4: FCS check

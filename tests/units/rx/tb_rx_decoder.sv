@@ -19,6 +19,7 @@ module tb_rx_decoder;
   logic         rx_error;
   logic         nak_hint_valid;
   logic [11:0]  nak_hint_seq;
+  logic         nak_hint_flag;
   logic         ctl_valid;
   logic [11:0]  ctl_expect;
   logic         ctl_nak;
@@ -618,6 +619,9 @@ module tb_rx_decoder;
     check("nak_hint_valid", 256'(nak_hint_valid), 256'(hint), cycle);
     if (hint) begin
       check("nak_hint_seq", 256'(nak_hint_seq), 256'(hints[cycle]), cycle);
+      if (results.exists(cycle + 3) && results[cycle + 3].control_good) begin
+        check("nak_hint_flag", 256'(nak_hint_flag), 256'(results[cycle + 3].nak), cycle);
+      end
     end
     check("ctl_valid", 256'(ctl_valid), 256'(result.control_good), cycle);
     if (result.control_good) begin

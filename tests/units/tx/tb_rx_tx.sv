@@ -30,6 +30,7 @@ module tb_rx_tx;
     // =========================================================================
     logic         nak_hint_valid;
     logic [11:0]  nak_hint_seq;
+    logic         nak_hint_flag;
     logic         ctl_valid;
     logic [11:0]  ctl_expect;
     logic         ctl_nak;
@@ -80,6 +81,7 @@ module tb_rx_tx;
         .rx_error       (rx_error),
         .nak_hint_valid (nak_hint_valid),
         .nak_hint_seq   (nak_hint_seq),
+        .nak_hint_flag  (nak_hint_flag),
         .ctl_valid      (ctl_valid),
         .ctl_expect     (ctl_expect),
         .ctl_nak        (ctl_nak),
@@ -100,6 +102,7 @@ module tb_rx_tx;
         .rst               (rst),
         .nak_hint_valid    (nak_hint_valid),
         .nak_hint_seq      (nak_hint_seq),
+        .nak_hint_flag     (nak_hint_flag),
         .ctl_valid         (ctl_valid),
         .ctl_expect        (ctl_expect),
         .ctl_nak           (ctl_nak),

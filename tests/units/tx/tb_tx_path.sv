@@ -23,6 +23,7 @@ module tb_tx_path;
     // =========================================================================
     logic         nak_hint_valid = 1'b0;
     logic [11:0]  nak_hint_seq = '0;
+    logic         nak_hint_flag = 1'b0;
     logic         ctl_valid = 1'b0;
     logic [11:0]  ctl_expect = '0;
     logic         ctl_nak = 1'b0;
@@ -235,6 +236,7 @@ module tb_tx_path;
             if (controls[i].eop_cycle + 2 == cycle) begin
                 nak_hint_valid = 1'b1;
                 nak_hint_seq   = 12'(controls[i].expected_value);
+                nak_hint_flag  = controls[i].nak;
             end
             if (controls[i].eop_cycle + 5 == cycle) begin
                 ctl_valid  = 1'b1;
@@ -477,9 +479,9 @@ module tb_tx_path;
                         nak_latency_max = (11 > nak_latency_max) ? 11 : nak_latency_max;
                     end else if (controls[i].in_window) begin
                         fail($sformatf("NAK for %0d in the window did not start a replay", controls[i].expected_value));
-                        $display("  age %b seq %0d end %0d cur %b prev %b applied %b oldest %0d next %0d ctl %b/%0d/%b",
+                        $display("  age %b seq %0d base %0d cur %b prev %b applied %b oldest %0d next %0d ctl %b/%0d/%b",
                                  dut.u_retry_controller.shadow_age, dut.u_retry_controller.shadow_seq,
-                                 dut.u_retry_controller.shadow_end, dut.u_retry_controller.check_current_q,
+                                 dut.u_retry_controller.shadow_base[3], dut.u_retry_controller.check_current_q,
                                  dut.u_retry_controller.check_previous_q, dut.u_retry_controller.ack_applied,
                                  window_oldest, window_next, ctl_valid, ctl_expect, ctl_nak);
                         foreach (controls[j]) if (controls[j].eop_cycle > cycle - 12)

@@ -9,6 +9,7 @@ module tx_path (
     // Receive decoder
     input  logic         nak_hint_valid,
     input  logic [11:0]  nak_hint_seq,
+    input  logic         nak_hint_flag,
     input  logic         ctl_valid,
     input  logic [11:0]  ctl_expect,
     input  logic         ctl_nak,
@@ -249,6 +250,7 @@ module tx_path (
         .rst                 (rst),
         .nak_hint_valid      (nak_hint_valid),
         .nak_hint_seq        (nak_hint_seq),
+        .nak_hint_flag       (nak_hint_flag),
         .ctl_valid           (ctl_valid),
         .ctl_expect          (ctl_expect),
         .ctl_nak             (ctl_nak),
