@@ -1306,6 +1306,41 @@ module cowra_llr_tb;
                        "SLOT_CONTROL 7 after its storm of 30,000 frames");
   endtask
 
+  // Replay commits in the cycles around the generator start of frame 49,
+  // with 512-byte frames back to back and the ACKs held. The NAK of frame 45
+  // cuts frame 48 or 49, and the restore takes the generator back while
+  // slots wait on frame 50: CORRUPT and a storm of 3 on even passes, DROP on
+  // odd ones. The regenerated frames leave unchanged, and only frame 50
+  // takes the actions (spec 4.5, 7.2).
+  task automatic check_restore_trigger();
+    for (int pass = 0; pass < 8; pass++) begin
+      int first_seq;
+      int nak_cycle;
+      new_script();
+      if (pass % 2 == 0) begin
+        add_arm(0, ACTION_CORRUPT, 50);
+        add_arm(1, ACTION_PAUSE_STORM, 50, 3);
+      end else begin
+        add_arm(0, ACTION_DROP, 50);
+      end
+      add_send(60, 512, 3, 0);
+      u_partner.acks_on = 0;
+      u_partner.nak_bad_frames = 0;
+      start_engine();
+      first_seq = u_score.seq_base;
+      while (u_score.first_sop_cycle[40] < 0) @(negedge core_clk);
+      nak_cycle = u_score.first_sop_cycle[40] + 8 * 9 - 12 + pass;
+      while (int'(cycle) < nak_cycle) @(negedge core_clk);
+      u_partner.expected = seq_add(first_seq, 45);
+      u_partner.send_control(seq_add(first_seq, 45), 1'b1);
+      while (u_score.first_sop_cycle[59] < 0) @(negedge core_clk);
+      wait_cycles(40);
+      u_partner.send_control(u_partner.expected, 1'b1);
+      wait_cycles(300);
+      settle($sformatf("faults restore before frame 50, pass %0d", pass));
+    end
+  endtask
+
   task automatic run_faults();
     logic [31:0] status;
     longint      offset;
@@ -1346,6 +1381,7 @@ module cowra_llr_tb;
     check_slot_sums();
     check_long_storms();
     check_capped_storms();
+    check_restore_trigger();
     check_stats("faults");
     check_window("faults");
   endtask

@@ -205,6 +205,7 @@ module frame_generator
     logic                          checkpoint_write;
     logic [2:0]                    checkpoint_write_index;
     logic                          restore_now;
+    logic                          restored;
 
     logic [1:0]        epoch;
     logic [30:0]       prbs_state;
@@ -358,7 +359,8 @@ module frame_generator
     assign credit_need = charge_valid ? charged_need : {1'b0, record.units};
     assign credit_room = ~credit_gated | (~available[15] & (available[14:0] >= {6'd0, credit_need}));
 
-    assign can_start = record_valid & window_room & ring_room & ~paused & template_hit & ~replay_commit & ~engine_stop;
+    assign can_start = record_valid & window_room & ring_room & ~paused & template_hit & ~replay_commit & ~engine_stop
+                     & ~restored;
     assign start     = advance & ~emit_active & can_start & credit_room;
     assign emit_word = advance & emit_active;
 
@@ -432,6 +434,17 @@ module frame_generator
 
     assign restore_now = replay_commit & checkpoint_head_valid;
     assign restore     = restore_now;
+
+    // The script engine registers its slot matches one cycle ahead, for the
+    // index shown and the one after it. A restore moves the index back, so
+    // no frame starts in the cycle after it.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            restored <= 1'b0;
+        end else begin
+            restored <= restore_now;
+        end
+    end
 
     // The valid flag of the head entry is kept in a register of its own, so
     // the restore needs no lookup by the head pointer
