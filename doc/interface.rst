@@ -119,9 +119,12 @@ STAT_LOW read in the cycle of an increment            The snapshot holds the val
 Write to SLOT_CONTROL in the cycle its frame starts   The write wins and the slot does not fire
 CONTROL.STOP during a SEND                            The frame under way completes, the rest of
                                                       the SEND is abandoned
-NAK that cuts the frame under way after CONTROL.STOP  The cut frame is sent again after the
-                                                      replay. The rest of the SEND stays
-                                                      abandoned
+NAK that cuts frames after CONTROL.STOP               Every cut frame that started before the
+                                                      STOP is sent again after the replay. The
+                                                      rest of the SEND stays abandoned
+CONTROL.STOP during the replay of a NAK that cut      The cut frames are sent again after the
+frames                                                replay. Frames of the SEND not started
+                                                      before the STOP are abandoned
 CONTROL.START while the generator still holds a SEND  Taken: STATUS reads running at script
 or a frame of the last script, after HALT or STOP     address 0, and the script runs from
                                                       PRBS_SEED and frame index 0 once the

@@ -550,8 +550,11 @@ generator takes it, so after HALT the generator may still be sending the
 script's last SENDs. STOP discards both SENDs and a frame of them that has not
 started. The frames already started, the one under way included, go on. A
 replay that cuts frames of the stopped script restores the checkpoint of the
-oldest of them (section 4.4) and sends that frame again after the replay, and
-no frame after it.
+oldest of them (section 4.4). After the replay the generator sends again, in
+order, every cut frame that started before the STOP, and no frame that had
+not started by then. The same holds when the NAK comes first and the STOP
+lands during its replay, so every frame that the replay cut is sent again
+after it.
 
 A START of the idle engine takes effect at once: STATUS reads running at
 script address 0. The engine then waits, as WAIT does, until the generator

@@ -1846,6 +1846,42 @@ module cowra_llr_tb;
     settle(what);
   endtask
 
+  // STOP landing from before the NAK's eop to inside its replay, on 207-byte
+  // frames back to back with the ACKs held. The NAK is for a frame six back,
+  // and the partner keeps its expected number, so it takes every cut frame
+  // that leaves whole. Each cut frame that started before the STOP is sent
+  // again after the replay, so the stream ends with the last frame started,
+  // sent whole, and WINDOW next equals the partner's expected number (spec
+  // 5.5, 7.1, interface section 3).
+  task automatic check_stop_at_commit(string what);
+    for (int delay = 0; delay < 24; delay++) begin
+      logic [31:0] window;
+      int          last = -1;
+      string       name = $sformatf("%s, NAK %0d cycles after the STOP is posted", what, 56 + delay);
+      new_script();
+      add_send(80, 207, 5, 0);
+      u_partner.acks_on = 0;
+      start_engine();
+      while (u_score.first_sop_cycle[10] < 0) @(negedge core_clk);
+      @(posedge ring_clk);
+      @(negedge core_clk);
+      u_ring.write(REG_CONTROL, 32'h2);
+      wait_cycles(56 + delay);
+      u_partner.send_control(seq_add(u_partner.expected, -6), 1'b1);
+      ring_sync();
+      wait_cycles(200);
+      settle(name);
+      for (int i = 0; i < u_score.planned; i++) if (u_score.first_sop_cycle[i] >= 0) last = i;
+      if (u_score.stream_index != last + 1)
+        fail($sformatf("%s: frame %0d started before the STOP and was not sent again after the replay (spec 7.1)",
+                       name, u_score.stream_index));
+      read_now(REG_WINDOW, window);
+      if (window[27:16] != 12'(u_partner.expected))
+        fail($sformatf("%s: WINDOW next %0d, the partner expects %0d (spec 5.5, 7.1)", name, window[27:16],
+                       u_partner.expected));
+    end
+  endtask
+
   function automatic int frames_started();
     int n = 0;
     for (int i = 0; i < u_score.planned; i++) if (u_score.first_sop_cycle[i] >= 0) n++;
@@ -1872,6 +1908,7 @@ module cowra_llr_tb;
     check_start_after_halt("start after a HALT");
     check_stop_in_wait("stop while a start waits");
     check_stop(1, "stop with a SEND queued");
+    check_stop_at_commit("stop at a replay commit");
     check_stats("stop_and_free");
     check_window("stop_and_free");
   endtask

@@ -206,6 +206,9 @@ module frame_generator
     logic [2:0]                    checkpoint_write_index;
     logic                          restore_now;
     logic                          restored;
+    logic                          regenerating;
+    logic [11:0]                   seq_fresh;
+    logic                          stop_clear;
 
     logic [1:0]        epoch;
     logic [30:0]       prbs_state;
@@ -266,10 +269,14 @@ module frame_generator
             stop_drain <= 1'b0;
         end else if (engine_stop) begin
             stop_drain <= 1'b1;
-        end else if ((checkpoint_valid == '0) && !record_valid) begin
+        end else if ((checkpoint_valid == '0) && !record_valid && !regenerating) begin
             stop_drain <= 1'b0;
         end
     end
+
+    // A STOP takes the SENDs and the waiting record only once every cut
+    // frame that had started before it has started again
+    assign stop_clear = (engine_stop | stop_drain) & ~regenerating;
 
     // =========================================================================
     // Sequencer and record
@@ -359,7 +366,7 @@ module frame_generator
     assign credit_need = charge_valid ? charged_need : {1'b0, record.units};
     assign credit_room = ~credit_gated | (~available[15] & (available[14:0] >= {6'd0, credit_need}));
 
-    assign can_start = record_valid & window_room & ring_room & ~paused & template_hit & ~replay_commit & ~engine_stop
+    assign can_start = record_valid & window_room & ring_room & ~paused & template_hit & ~replay_commit & ~stop_clear
                      & ~restored;
     assign start     = advance & ~emit_active & can_start & credit_room;
     assign emit_word = advance & emit_active;
@@ -438,11 +445,24 @@ module frame_generator
     // The script engine registers its slot matches one cycle ahead, for the
     // index shown and the one after it. A restore moves the index back, so
     // no frame starts in the cycle after it.
+    //
+    // Frames numbered below seq_fresh started before the last restore and
+    // are started again after it. seq_fresh follows seq at all other times.
     always_ff @(posedge clk) begin
         if (rst) begin
-            restored <= 1'b0;
+            restored     <= 1'b0;
+            regenerating <= 1'b0;
+            seq_fresh    <= 12'd0;
         end else begin
             restored <= restore_now;
+            if (restore_now) begin
+                regenerating <= 1'b1;
+            end else if (start && (seq_following == seq_fresh)) begin
+                regenerating <= 1'b0;
+            end
+            if (!regenerating) begin
+                seq_fresh <= seq;
+            end
         end
     end
 
@@ -571,14 +591,6 @@ module frame_generator
                         slot_pending[k] <= 1'b0;
                     end
                 end
-
-                // A cut after STOP sends the cut frame again and nothing
-                // more, since the checkpoint still holds the abandoned SEND
-                if (stop_drain || engine_stop) begin
-                    sequencer.active <= 1'b0;
-                    sequencer.slot   <= 1'b1;
-                    slot_pending     <= 2'b00;
-                end
             end else begin
                 if (activate || (record_produce && sequencer.remaining == 16'd1 && slot_pending[other_slot])) begin
                     slot_pending[other_slot] <= 1'b0;
@@ -638,10 +650,10 @@ module frame_generator
                     frame_index_following <= 32'd1;
                 end
 
-                // STOP abandons the SENDs but not the frame under way. The
-                // pointer goes back over a dropped record so that the next
-                // frame lands where the packer writes.
-                if (engine_stop) begin
+                // STOP abandons the SENDs but not the frames already started.
+                // The pointer goes back over a dropped record so that the
+                // next frame lands where the packer writes.
+                if (stop_clear) begin
                     slot_pending      <= 2'b00;
                     sequencer.active  <= 1'b0;
                     sequencer.slot    <= 1'b1;
