@@ -1555,6 +1555,41 @@ module cowra_llr_tb;
                        "SLOT_CONTROL 7 after its storm of 30,000 frames");
   endtask
 
+  // Replay commits in the cycles around the generator start of frame 49,
+  // with 512-byte frames back to back and the ACKs held. The NAK of frame 45
+  // cuts frame 48 or 49, and the restore takes the generator back while
+  // slots wait on frame 50: CORRUPT and a storm of 3 on even passes, DROP on
+  // odd ones. The regenerated frames leave unchanged, and only frame 50
+  // takes the actions (spec 4.5, 7.2).
+  task automatic check_restore_trigger();
+    for (int pass = 0; pass < 8; pass++) begin
+      int first_seq;
+      int nak_cycle;
+      new_script();
+      if (pass % 2 == 0) begin
+        add_arm(0, ACTION_CORRUPT, 50);
+        add_arm(1, ACTION_PAUSE_STORM, 50, 3);
+      end else begin
+        add_arm(0, ACTION_DROP, 50);
+      end
+      add_send(60, 512, 3, 0);
+      u_partner.acks_on = 0;
+      u_partner.nak_bad_frames = 0;
+      start_engine();
+      first_seq = u_score.seq_base;
+      while (u_score.first_sop_cycle[40] < 0) @(negedge core_clk);
+      nak_cycle = u_score.first_sop_cycle[40] + 8 * 9 - 12 + pass;
+      while (int'(cycle) < nak_cycle) @(negedge core_clk);
+      u_partner.expected = seq_add(first_seq, 45);
+      u_partner.send_control(seq_add(first_seq, 45), 1'b1);
+      while (u_score.first_sop_cycle[59] < 0) @(negedge core_clk);
+      wait_cycles(40);
+      u_partner.send_control(u_partner.expected, 1'b1);
+      wait_cycles(300);
+      settle($sformatf("faults restore before frame 50, pass %0d", pass));
+    end
+  endtask
+
   task automatic run_faults();
     logic [31:0] status;
     longint      offset;
@@ -1595,6 +1630,7 @@ module cowra_llr_tb;
     check_slot_sums();
     check_long_storms();
     check_capped_storms();
+    check_restore_trigger();
     check_stats("faults");
     check_window("faults");
   endtask
@@ -2151,6 +2187,42 @@ module cowra_llr_tb;
     settle(what);
   endtask
 
+  // STOP landing from before the NAK's eop to inside its replay, on 207-byte
+  // frames back to back with the ACKs held. The NAK is for a frame six back,
+  // and the partner keeps its expected number, so it takes every cut frame
+  // that leaves whole. Each cut frame that started before the STOP is sent
+  // again after the replay, so the stream ends with the last frame started,
+  // sent whole, and WINDOW next equals the partner's expected number (spec
+  // 5.5, 7.1, interface section 3).
+  task automatic check_stop_at_commit(string what);
+    for (int delay = 0; delay < 24; delay++) begin
+      logic [31:0] window;
+      int          last = -1;
+      string       name = $sformatf("%s, NAK %0d cycles after the STOP is posted", what, 56 + delay);
+      new_script();
+      add_send(80, 207, 5, 0);
+      u_partner.acks_on = 0;
+      start_engine();
+      while (u_score.first_sop_cycle[10] < 0) @(negedge core_clk);
+      @(posedge ring_clk);
+      @(negedge core_clk);
+      u_ring.write(REG_CONTROL, 32'h2);
+      wait_cycles(56 + delay);
+      u_partner.send_control(seq_add(u_partner.expected, -6), 1'b1);
+      ring_sync();
+      wait_cycles(200);
+      settle(name);
+      for (int i = 0; i < u_score.planned; i++) if (u_score.first_sop_cycle[i] >= 0) last = i;
+      if (u_score.stream_index != last + 1)
+        fail($sformatf("%s: frame %0d started before the STOP and was not sent again after the replay (spec 7.1)",
+                       name, u_score.stream_index));
+      read_now(REG_WINDOW, window);
+      if (window[27:16] != 12'(u_partner.expected))
+        fail($sformatf("%s: WINDOW next %0d, the partner expects %0d (spec 5.5, 7.1)", name, window[27:16],
+                       u_partner.expected));
+    end
+  endtask
+
   function automatic int frames_started();
     int n = 0;
     for (int i = 0; i < u_score.planned; i++) if (u_score.first_sop_cycle[i] >= 0) n++;
@@ -2177,6 +2249,7 @@ module cowra_llr_tb;
     check_start_after_halt("start after a HALT");
     check_stop_in_wait("stop while a start waits");
     check_stop(1, "stop with a SEND queued");
+    check_stop_at_commit("stop at a replay commit");
     check_stats("stop_and_free");
     check_window("stop_and_free");
   endtask
