@@ -883,6 +883,9 @@ module cowra_llr_tb;
     wait_engine_idle(50);
     settle("nak_stress cut counts");
     check_frame_counts("nak_stress cut counts", 1);
+  endtask
+
+  // ===========================================================================
   // nak_stress: control frames close behind a NAK
   // ===========================================================================
   // A NAK of n followed 1 to 3 cycles later by an ACK of n + 3, a NAK of n
