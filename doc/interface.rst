@@ -108,62 +108,87 @@ Where two requests can meet on one address or resource, the outcome is given
 below. Where the table says that the order is free, either outcome is
 correct and a test must accept both.
 
-===================================================== ===========================================
-Case                                                  Outcome
-===================================================== ===========================================
-Ring write to script or template memory while the     Refused with error code 2. The memory is
-engine runs or a template load is under way           unchanged
-Core read of a memory row during a granted ring       Cannot happen: the grant holds off start
-write                                                 and template loads until the write is done
-CONTROL.START while a memory write is held            Refused with error code 2
-CONTROL.START while the engine runs                   Acknowledged and ignored
-Ring write to a template in register A or B while     Granted. Frames carry the template as
-the generator still sends after HALT or STOP          written. A started SEND that uses the
-                                                      register keeps the old template, and later
-                                                      SENDs of its script can keep it too, until
-                                                      the next script starts (section 10.3 of
-                                                      the specification)
-Ring read of script or template memory                Served after the engine's and loader's
-                                                      reads of that cycle
-CLEAR_STATS in the cycle of a counter increment       The clear wins and the increment is lost
-STAT_LOW read in the cycle of an increment            The snapshot holds the value before it
-Write to SLOT_CONTROL in the cycle its frame starts   The write wins and the slot does not fire
-CONTROL.STOP during a SEND                            The frame under way completes, the rest of
-                                                      the SEND is abandoned
-NAK that cuts frames after CONTROL.STOP               Every cut frame that started before the
-                                                      STOP is sent again after the replay. The
-                                                      rest of the SEND stays abandoned
-CONTROL.STOP during the replay of a NAK that cut      The cut frames are sent again after the
-frames                                                replay. Frames of the SEND not started
-                                                      before the STOP are abandoned
-CONTROL.START while the generator still holds a SEND  Taken: STATUS reads running at script
-or a frame of the last script, after HALT or STOP     address 0, and the script runs from
-                                                      PRBS_SEED and frame index 0 once the
-                                                      generator is idle (section 7.1 of the
-                                                      specification)
-NAK that cuts a frame of the last script after such   The cut frame is sent again with its own
-a CONTROL.START                                       payload and frame index, then the new
-                                                      script's frames
-CONTROL.STOP while such a CONTROL.START waits         The engine stops before its first
-                                                      instruction. The frame under way
-                                                      completes, the rest of the SEND is
-                                                      abandoned
-NAK during a replay                                   The replay restarts from the new NAK's
-                                                      sequence number, 11 cycles after its eop
-Control frame within three cycles after a NAK         The NAK still replays from its own
-                                                      sequence number 11 cycles after its eop.
-                                                      A later NAK restarts that replay 11
-                                                      cycles after its own eop
-ACK timeout during a replay                           Cannot happen: the timer is held during a
-                                                      replay
-ACK and NAK in one control frame                      The ACK part is applied first, then the NAK
-NAK for a frame that entered the window after its     Not replayed from that frame: the NAK acts
-descriptor read                                       as an ACK (section 5.2 of the specification)
-Good DATA and link control word due in one cycle      One pending word, updated in place
-Ring request for this node while one is outstanding   Turned into an error response, code 1
-core_rst_n during a ring request                      Error response, code 3
-Ring request for this node while core_rst_n is held   Error response, code 3
-ring_rst_n during a ring request                      The request is dropped and no response is
-                                                      sent
-ts_rst_n during a time-stamp                          The time-stamp reads zero time plus phase
-===================================================== ===========================================
++-------------------------------------------------------+---------------------------------------------+
+| Case                                                  | Outcome                                     |
++=======================================================+=============================================+
+| Ring write to script or template memory while the     | Refused with error code 2. The memory is    |
+| engine runs or a template load is under way           | unchanged                                   |
++-------------------------------------------------------+---------------------------------------------+
+| Core read of a memory row during a granted ring write | Cannot happen: the grant holds off start    |
+|                                                       | and template loads until the write is done  |
++-------------------------------------------------------+---------------------------------------------+
+| CONTROL.START while a memory write is held            | Refused with error code 2                   |
++-------------------------------------------------------+---------------------------------------------+
+| CONTROL.START while the engine runs                   | Acknowledged and ignored                    |
++-------------------------------------------------------+---------------------------------------------+
+| Ring write to a template in register A or B while the | Granted. Frames carry the template as       |
+| generator still sends after HALT or STOP              | written. A started SEND that uses the       |
+|                                                       | register keeps the old template, and later  |
+|                                                       | SENDs of its script can keep it too, until  |
+|                                                       | the next script starts (section 10.3 of the |
+|                                                       | specification)                              |
++-------------------------------------------------------+---------------------------------------------+
+| Ring read of script or template memory                | Served after the engine's and loader's      |
+|                                                       | reads of that cycle                         |
++-------------------------------------------------------+---------------------------------------------+
+| CLEAR_STATS in the cycle of a counter increment       | The clear wins and the increment is lost    |
++-------------------------------------------------------+---------------------------------------------+
+| STAT_LOW read in the cycle of an increment            | The snapshot holds the value before it      |
++-------------------------------------------------------+---------------------------------------------+
+| Write to SLOT_CONTROL in the cycle its frame starts   | The write wins and the slot does not fire   |
++-------------------------------------------------------+---------------------------------------------+
+| CONTROL.STOP during a SEND                            | The frame under way completes, the rest of  |
+|                                                       | the SEND is abandoned                       |
++-------------------------------------------------------+---------------------------------------------+
+| NAK that cuts frames after CONTROL.STOP               | Every cut frame that started before the     |
+|                                                       | STOP is sent again after the replay. The    |
+|                                                       | rest of the SEND stays abandoned            |
++-------------------------------------------------------+---------------------------------------------+
+| CONTROL.STOP during the replay of a NAK that cut      | The cut frames are sent again after the     |
+| frames                                                | replay. Frames of the SEND not started      |
+|                                                       | before the STOP are abandoned               |
++-------------------------------------------------------+---------------------------------------------+
+| CONTROL.START while the generator still holds a SEND  | Taken: STATUS reads running at script       |
+| or a frame of the last script, after HALT or STOP     | address 0, and the script runs from         |
+|                                                       | PRBS_SEED and frame index 0 once the        |
+|                                                       | generator is idle (section 7.1 of the       |
+|                                                       | specification)                              |
++-------------------------------------------------------+---------------------------------------------+
+| NAK that cuts a frame of the last script after such a | The cut frame is sent again with its own    |
+| CONTROL.START                                         | payload and frame index, then the new       |
+|                                                       | script's frames                             |
++-------------------------------------------------------+---------------------------------------------+
+| CONTROL.STOP while such a CONTROL.START waits         | The engine stops before its first           |
+|                                                       | instruction. The frame under way completes, |
+|                                                       | the rest of the SEND is abandoned           |
++-------------------------------------------------------+---------------------------------------------+
+| NAK during a replay                                   | The replay restarts from the new NAK's      |
+|                                                       | sequence number, 11 cycles after its eop    |
++-------------------------------------------------------+---------------------------------------------+
+| Control frame within three cycles after a NAK         | The NAK still replays from its own sequence |
+|                                                       | number 11 cycles after its eop. A later NAK |
+|                                                       | restarts that replay 11 cycles after its    |
+|                                                       | own eop                                     |
++-------------------------------------------------------+---------------------------------------------+
+| ACK timeout during a replay                           | Cannot happen: the timer is held during a   |
+|                                                       | replay                                      |
++-------------------------------------------------------+---------------------------------------------+
+| ACK and NAK in one control frame                      | The ACK part is applied first, then the NAK |
++-------------------------------------------------------+---------------------------------------------+
+| NAK for a frame that entered the window after its     | Not replayed from that frame: the NAK acts  |
+| descriptor read                                       | as an ACK (section 5.2 of the               |
+|                                                       | specification)                              |
++-------------------------------------------------------+---------------------------------------------+
+| Good DATA and link control word due in one cycle      | One pending word, updated in place          |
++-------------------------------------------------------+---------------------------------------------+
+| Ring request for this node while one is outstanding   | Turned into an error response, code 1       |
++-------------------------------------------------------+---------------------------------------------+
+| core_rst_n during a ring request                      | Error response, code 3                      |
++-------------------------------------------------------+---------------------------------------------+
+| Ring request for this node while core_rst_n is held   | Error response, code 3                      |
++-------------------------------------------------------+---------------------------------------------+
+| ring_rst_n during a ring request                      | The request is dropped and no response is   |
+|                                                       | sent                                        |
++-------------------------------------------------------+---------------------------------------------+
+| ts_rst_n during a time-stamp                          | The time-stamp reads zero time plus phase   |
++-------------------------------------------------------+---------------------------------------------+

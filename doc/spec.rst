@@ -406,21 +406,26 @@ ring space have not yet been freed.
 
 A good CONTROL frame with expected sequence number e is handled as follows.
 
-============================================== ==============================================
-Condition                                      Action
-============================================== ==============================================
-e within oldest to next (both included)        Frames before e are acknowledged: oldest = e,
-                                               the ACK timer restarts
-e outside that range                           The ACK part is ignored and counted in
-                                               ``rx_ack_invalid``
-NAK set, oldest <= e < next as they stood      Replay from e (section 5.5), after the ACK
-when the descriptor read was issued (cycle     part
-2), and e not behind the oldest frame left
-by the ACK parts of earlier control frames
-NAK set, e equal to next at that cycle         ACK part only
-NAK set, e outside the window                  Ignored, counted in ``rx_nak_invalid``
-Credit totals                                  Always taken as the partner's returned totals
-============================================== ==============================================
++------------------------------------------------+------------------------------------------------+
+| Condition                                      | Action                                         |
++================================================+================================================+
+| e within oldest to next (both included)        | Frames before e are acknowledged: oldest = e,  |
+|                                                | the ACK timer restarts                         |
++------------------------------------------------+------------------------------------------------+
+| e outside that range                           | The ACK part is ignored and counted in         |
+|                                                | ``rx_ack_invalid``                             |
++------------------------------------------------+------------------------------------------------+
+| NAK set, oldest <= e < next as they stood when | Replay from e (section 5.5), after the ACK     |
+| the descriptor read was issued (cycle 2), and  | part                                           |
+| e not behind the oldest frame left by the ACK  |                                                |
+| parts of earlier control frames                |                                                |
++------------------------------------------------+------------------------------------------------+
+| NAK set, e equal to next at that cycle         | ACK part only                                  |
++------------------------------------------------+------------------------------------------------+
+| NAK set, e outside the window                  | Ignored, counted in ``rx_nak_invalid``         |
++------------------------------------------------+------------------------------------------------+
+| Credit totals                                  | Always taken as the partner's returned totals  |
++------------------------------------------------+------------------------------------------------+
 
 A frame that entered the window after the NAK's descriptor read is still
 replayed if the replay reaches it, but it cannot be the NAK's own frame, so a
