@@ -85,6 +85,8 @@ module retry_controller (
     logic        ack_in_window;
     logic        ack_apply;
     logic        ack_applied;
+    logic        running;
+    logic        running_next;
 
     assign ack_distance  = ctl_expect - oldest;
     assign window_span   = next - oldest;
@@ -244,8 +246,6 @@ module retry_controller (
     logic [CONTEXTS-1:0]        context_done;
     logic [CONTEXTS-1:0][1:0]   context_generation;
     logic [1:0]                 issue_index;
-    logic                       running;
-    logic                       running_next;
     logic                       replay_end;
 
     assign issue_index = active_index_next;
