@@ -42,6 +42,7 @@ r24   171eeb1    repairs after      0.0         0             -82.2  294       0
 r25   1688499    clock tree trials  -           -             -      -         -     -              ``r25_htree_trials.rst``
 r26   48f417b    detailed route     -92.2       -0.89         -28.5  323       0     30,678         ``r26_htree_route.rst``
 r27   48f417b    clock tree trials  -           -             -      -         -     -              ``r27_comb_trials.rst``
+r28   b6a7bab    global route       -99.9       -20.41        -54.5  369       -     30,975         ``r28_rtl_mends.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -91,6 +92,9 @@ the overflow of the first route and the design area of the same report;
 its detailed route ended with no violations.
 r27 is a set of trunk trials beside r26 on the same placement, judged as
 r25's.
+r28 ran the RTL of ``b6a7bab`` with r26's flow from synthesis. Its figures
+are those after global routing and its repair (hold at FF), with the
+overflow of the first route, and it was stopped as detailed routing began.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

@@ -18,7 +18,10 @@ the upper power straps in brown.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet. The run of each figure
-is listed in `runs/README.rst` with its commit.
+is listed in `runs/README.rst` with its commit. The bench, mutant, coverage
+and cell figures are those of the RTL of `b6a7bab`. Every layout figure
+comes from a run of the RTL before it, because r28 has taken that RTL only
+to global routing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,21 +35,35 @@ is listed in `runs/README.rst` with its commit.
 | Throughput, tx shortfall (cycles - words - replays) | at most 0 | -14 (9,002 cycles, 14 replays) | bench, workload |
 | Throughput, rx shortfall (cycles - words) | at most 0 | -7 | bench, workload |
 | Replay starts in the workload | at least 8 | 14 | bench, workload |
-| Skew within core_clk and ts_clk | 80 ps | core_clk 148.4 ps at SS, 145.3 at TT, 147.6 at FF; ts_clk 4.1 ps at SS (routed, before the repairs after routing) | r24 |
+| Skew within core_clk and ts_clk | 80 ps | core_clk 148.4 ps at SS, 145.3 at TT, 147.6 at FF; ts_clk 4.1 ps at SS (routed, before the repairs after routing); core_clk 78.0 ps (r26) and 110.2 ps (r28) at SS on the first global route of the H-tree | r24, r26, r28 |
 | Insertion delay, core_clk and ts_clk | 350 ps | core_clk 391.9 ps at SS, 339.8 at TT, 317.4 at FF; ts_clk 227.7 ps at SS (routed, before the repairs after routing) | r24 |
 | SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 |
 | Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 |
 | Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20), as at the sign-off of r17 | `make function` at commit `b023059` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches (99.6% and 99.1% at the sign-off of r17) | `make function` at commit `b023059` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | `signoff run --only lock,design,bench,coverage,mutants` at commit `b6a7bab` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | the same run at commit `b6a7bab` |
 | Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24) | r18, r24 |
-| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 107,733 with TRIGGER_SLOTS = 8 (107,190 in r17) | synthesis of r20 |
+| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 109,921 with TRIGGER_SLOTS = 8 (107,733 before the mends of `b6a7bab`) | synthesis of r28 |
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (section 13.1 of the
-specification), with the outline fixed at a core of 328.212 x 162.000 um
-inside a 2.16 um margin, a die of 332.532 x 166.320 um (55,306.7 um2).
+The design is **not signed off**. The outline is fixed (section 13.1 of the
+specification) at a core of 328.212 x 162.000 um inside a 2.16 um margin, a
+die of 332.532 x 166.320 um (55,306.7 um2).
+
+The RTL of `b6a7bab` mends faults of the retry controller, the frame
+generator, the script engine and the transmit arbiter, each with a bench
+case that failed before it (`tests/cases/README.rst`). It passes every bench
+run on the RTL and on its synthesized netlist. No database of this RTL has
+been routed. Run r28 (`runs/r28_rtl_mends.rst`) took it from synthesis to
+global routing with the flow of r26: 109,921 cells, and after the repair on
+global-route parasitics setup at SS -99.9 ps on 643 endpoints (-20.41 ns)
+and hold at FF -54.5 ps, against -92.2 ps on 38 endpoints for the RTL
+before it. The failing paths run from the retry controller's free-space
+and commit logic into the frame generator's frame record. core_clk spread
+over 110.2 ps at SS on that route, because the south-east branch of the
+H-tree was routed over 447 um for 135 um. r28 was stopped before detailed
+routing, and a whole sign-off run of this RTL is still to come.
 
 The last whole sign-off is that of run r18 (`runs/r18_eco_route.rst`). It
 failed on slack (setup at SS -203.3 ps, hold in shift mode -42.3 ps),
@@ -78,9 +95,11 @@ yet:
 - The hold passes after routing keep 10 ps of margin in place of 20 ps,
   since on r24's routed parasitics no endpoint near a hold miss was worse
   at TT than at FF (`runs/r26_htree_route.rst`, section 5).
+- The RTL mends of `b6a7bab` (above), and the specification and interface
+  with them.
 
-Run r26 (`runs/r26_htree_route.rst`) takes all of them through routing with
-the flow of `48f417b`, from the placement of r20 (107,733 cells after
+Run r26 (`runs/r26_htree_route.rst`) took all of them but the RTL mends
+through routing with the flow of `48f417b`, from the placement of r20 (107,733 cells after
 synthesis). On its first global route core_clk spreads over 224.9 to
 302.9 ps at SS (78.0 ps) and 65.7 ps at FF, against 121.4 ps for r24 at the
 same stage, with every port register within 35 ps of the mean. The global
@@ -124,7 +143,7 @@ a closing `N passed, N failed`.
 | `make synth`, `make floorplan`, `make place` | Flow stages to placement, each saved under `build/cowra_llr/` and redone when its inputs' content changes |
 | `make cts` | Clock trees, setup repair, and hold repair in five passes by cause |
 | `make route` | Global routing with setup repair, and detailed routing |
-| `make eco` | Slew, load and setup repair, then hold repair in five passes by cause, on the routed database's extracted parasitics, and routing of the changed nets |
+| `make eco` | Slew, load and setup repair, then hold repair in five passes by cause, on the routed database's extracted parasitics, and routing of the changed nets, or of every signal net when more than 10% of them changed |
 | `make final` | Fill, final database, netlist, SPEF and GDS |
 | `make views` | Hand-off Liberty (one corner a session), LEF, SPEF, netlist, SDC and GDS under `build/cowra_llr/views/` |
 | `make signoff` | Rebuilds every result, runs the full `signoff run`, the project's own checks and the read of the views; fails unless all pass |
