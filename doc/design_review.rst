@@ -463,6 +463,8 @@ delay ratio of about 1.8, so its numbers are estimates. The trials of r25
        most 60 ps at SS on the tree stage and the global route are the
        gates before detailed routing. r26 met the insertion gate on its
        global route (302.9 ps latest) and missed the spread gate (78.0 ps).
+       r28 missed both (343.3 ps latest, 110.2 ps of spread), with the
+       south-east first-level branch routed over 447 um for 135 um.
      - Clock report at the tree stage and on the global route
    * - H4
      - The SRAM lead is chosen at SS. At FF it falls to about 22 ps,
@@ -479,3 +481,59 @@ delay ratio of about 1.8, so its numbers are estimates. The trials of r25
        point that no macro covers (``free_point`` in
        ``flow/clock_trunk.tcl``). Six of the 21 nodes move, by 5 to 14 um.
      - Node positions in the tree stage's log
+
+6. NAK pipeline with a context per NAK
+======================================
+
+The retry controller that keeps one shadow and one replay context per NAK
+in flight, with the generator, script engine and transmit arbiter changes
+made with it, was reviewed at ``b6a7bab``. The review was given the
+requirements, the specification and the RTL, and worked cases through the
+RTL and in simulation. Each case it showed is kept in the bench run
+``replay_misses``, which the RTL fails (``tests/cases/README.rst``,
+section 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - N1
+     - NAK-flagged control frames that never commit (bad FCS, behind the
+       oldest frame or far outside the window) arrive on consecutive
+       cycles during a replay of 64-byte frames. Each takes a shadow, a
+       descriptor read and prefetch reads ahead of the running replay,
+       whose context holds four descriptors, so the replay runs dry for
+       up to 7 cycles.
+     - high
+     - Open. Ranking the running replay's prefetch first halved the idle
+       cycles in a trial and did not remove them.
+     - ``replay_misses``, stale NAK cases
+   * - N2
+     - NAKs of n to n + 3 on four consecutive cycles. The shadows at
+       cycles 4 and 5 take both descriptor banks, so the read of n + 4
+       for the replay from n + 3 lands two cycles late and the east side
+       is idle for 2 cycles after the replay's first word.
+     - medium
+     - Open.
+     - ``replay_misses``, four NAK case
+   * - N3
+     - A NAK restarts a replay while a link control word is pending. The
+       transmit arbiter's request, raised for the first replay, is not
+       withdrawn at the restart, so the word leaves 2 to 7 cycles after
+       the restart's first word, where specification 4.1 places it at
+       least 8 cycles after.
+     - low
+     - Open.
+     - ``replay_misses``, restart case
+
+The review found sound: runs of five to seven good NAKs on consecutive
+cycles with all four contexts held, the commit rule for ACKs at cycles 3 to
+5 of a NAK and for a NAK of the next frame, the timeout shadow, the
+descriptor write bypass, the frame generator's restore across STOP and
+START, the template write grant and invalidation, and the counter sum rule
+of specification 9.

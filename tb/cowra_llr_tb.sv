@@ -2512,6 +2512,133 @@ module cowra_llr_tb;
   endtask
 
   // ===========================================================================
+  // Run: replay_misses (by hand, kept out of design.json)
+  // ===========================================================================
+  // Cases that the RTL fails, listed in tests/cases/README.rst. Frames of
+  // 64 bytes at line rate with no ACK and no timeout, and a NAK 120 frames
+  // behind the window's end, so that its replay keeps the east side busy for
+  // 120 cycles.
+  task automatic start_replay_traffic();
+    random_template(0);
+    set_register(REG_ACK_TIMEOUT, 0);
+    new_script();
+    add_send(9000, 64, 0, 4);
+    u_partner.acks_on = 0;
+    start_engine();
+  endtask
+
+  function automatic bit is_data_sop(int seq);
+    return tx_valid === 1'b1 && tx_sop === 1'b1 && field16(tx_data, 12) == ETHERTYPE_LLR
+           && lane(tx_data, 14) == 8'h01 && (field16(tx_data, 16) & 12'hFFF) == seq;
+  endfunction
+
+  // NAK words that never commit (bad FCS, behind the oldest frame, far
+  // outside the window), one to four on consecutive cycles, 30 cycles into
+  // a replay. No east cycle may be idle inside the replay.
+  task automatic check_stale_naks_in_replay(int mode);
+    for (int trial = 0; trial < 8; trial++) begin
+      int n;
+      int idle = 0;
+      int count = 1 + trial % 4;
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
+      n = seq_add(u_score.definite_next, -120);
+      u_partner.send_control(n, 1'b1);
+      do @(negedge core_clk);
+      while (!is_data_sop(n));
+      for (int k = 1; k < 100; k++) begin
+        @(negedge core_clk);
+        if (tx_valid !== 1'b1) idle++;
+        if (k == 30 + trial)
+          for (int j = 0; j < count; j++) begin
+            case (mode)
+              0:       u_partner.send_control(seq_add(n, 10 + 2 * j), 1'b1, 1'b1);
+              1:       u_partner.send_control(seq_add(n, -5 - j), 1'b1);
+              default: u_partner.send_control(seq_add(n, 1500), 1'b1);
+            endcase
+          end
+      end
+      if (idle != 0)
+        fail($sformatf("%0d idle cycles inside the replay from %0d after %0d NAKs of kind %0d (spec 8.1)",
+                       idle, n, count, mode));
+      free_window();
+    end
+  endtask
+
+  // NAKs of n to n + 3 on four consecutive cycles, the first three with a
+  // bad FCS when bad_first is set. The replay from n + 3 may have no idle
+  // cycle after its first word.
+  task automatic check_four_naks(bit bad_first);
+    for (int trial = 0; trial < 6; trial++) begin
+      int n;
+      int last;
+      int seen = 0;
+      int idle = 0;
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
+      n = seq_add(u_score.definite_next, -120 + trial);
+      for (int j = 0; j < 4; j++) u_partner.send_control(seq_add(n, j), 1'b1, bad_first && j < 3);
+      last = seq_add(n, 3);
+      for (int k = 0; k < 200 && seen == 0; k++) begin
+        @(negedge core_clk);
+        if (is_data_sop(last)) seen = 1;
+      end
+      for (int k = 1; k < 40; k++) begin
+        @(negedge core_clk);
+        if (tx_valid !== 1'b1) idle++;
+      end
+      if (idle != 0)
+        fail($sformatf("%0d idle cycles in the 40 after the first word of the replay from %0d (spec 8.1)", idle, last));
+      free_window();
+    end
+  endtask
+
+  // A NAK of n + 40 restarts the replay from n while a link control word is
+  // pending. The word may not leave within 8 cycles of the restart's first
+  // word (spec 4.1).
+  task automatic check_restart_control_word();
+    for (int trial = 0; trial < 20; trial++) begin
+      int n;
+      int n2;
+      int seen = 0;
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
+      n = seq_add(u_score.definite_next, -120);
+      n2 = seq_add(n, 40);
+      u_partner.background = 1;
+      u_partner.send_control(n, 1'b1);
+      wait_cycles(40 + trial);
+      u_partner.send_control(n2, 1'b1);
+      for (int k = 0; k < 200 && seen == 0; k++) begin
+        @(negedge core_clk);
+        if (is_data_sop(n2)) seen = 1;
+      end
+      for (int k = 1; k < 8; k++) begin
+        @(negedge core_clk);
+        if (tx_valid === 1'b1 && field16(tx_data, 12) == ETHERTYPE_LLR && lane(tx_data, 14) == 8'h02)
+          fail($sformatf("link control word %0d cycles after the first word of the restart from %0d (spec 4.1)", k, n2));
+      end
+      u_partner.background = 0;
+      free_window();
+    end
+  endtask
+
+  // Each case ends with an ACK of every frame sent, so that the ring never
+  // fills while the partner holds its ACKs.
+  task automatic free_window();
+    u_partner.send_control(u_score.definite_next, 1'b0);
+    wait_cycles(60);
+  endtask
+
+  task automatic run_replay_misses();
+    start_replay_traffic();
+    check_restart_control_word();
+    check_four_naks(1'b0);
+    check_four_naks(1'b1);
+    for (int mode = 0; mode < 3; mode++) check_stale_naks_in_replay(mode);
+    u_partner.acks_on = 1;
+    wait_engine_idle(80);
+    settle("replay misses");
+  endtask
+
+  // ===========================================================================
   // Sequencer
   // ===========================================================================
   initial begin
@@ -2536,6 +2663,7 @@ module cowra_llr_tb;
       "resets":         run_resets();
       "reset_sweep":    run_reset_sweep();
       "scan_clock":     run_scan_clock();
+      "replay_misses":  run_replay_misses();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     ring_sync();

@@ -32,7 +32,7 @@ to global routing.
 | Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `doc/hold_buffers.rst` | r18 |
 | NAK at west to first replayed word east | at most 12, equal on every replay | 11 min, 11 max | bench, workload |
 | Received frame end to ACK out, east idle | at most 9 | 6 | bench, ack_turnaround |
-| Throughput, tx shortfall (cycles - words - replays) | at most 0 | -14 (9,002 cycles, 14 replays) | bench, workload |
+| Throughput, tx shortfall (cycles - words - replays) | at most 0 | -14 (9,002 cycles, 14 replays); missed in the by-hand run `replay_misses`, with up to 7 idle cycles inside a replay | bench, workload, replay_misses |
 | Throughput, rx shortfall (cycles - words) | at most 0 | -7 | bench, workload |
 | Replay starts in the workload | at least 8 | 14 | bench, workload |
 | Skew within core_clk and ts_clk | 80 ps | core_clk 148.4 ps at SS, 145.3 at TT, 147.6 at FF; ts_clk 4.1 ps at SS (routed, before the repairs after routing); core_clk 78.0 ps (r26) and 110.2 ps (r28) at SS on the first global route of the H-tree | r24, r26, r28 |
@@ -64,6 +64,13 @@ and commit logic into the frame generator's frame record. core_clk spread
 over 110.2 ps at SS on that route, because the south-east branch of the
 H-tree was routed over 447 um for 135 um. r28 was stopped before detailed
 routing, and a whole sign-off run of this RTL is still to come.
+
+A review of the new NAK pipeline found three faults that the bench runs
+of `design.json` do not catch: NAK words that never commit, and four NAKs
+on consecutive cycles, leave idle cycles inside a replay, and a restart
+lets a pending link control word leave too soon after its first word
+(`doc/design_review.rst`, section 6). The bench run `replay_misses`, started
+by hand, fails on all three (`tests/cases/README.rst`, section 2).
 
 The last whole sign-off is that of run r18 (`runs/r18_eco_route.rst`). It
 failed on slack (setup at SS -203.3 ps, hold in shift mode -42.3 ps),
