@@ -45,8 +45,8 @@ r27   48f417b    clock tree trials  -           -             -      -         -
 r28   b6a7bab    global route       -99.9       -20.41        -54.5  369       -     30,975         ``r28_rtl_mends.rst``
 r29   1e7d123    global route       -57.7       -0.86         -28.9  449       -     30,982         ``r29_setup_margin.rst``
 r30   1e7d123    global route       -150.9      -11.59        -28.8  259       -     -              ``r30_start_timing.rst``
-r31   41a340f    hold passes        +34.0       0             +3.5   -         -     30,864         ``r30_start_timing.rst``
-r32   ad6d3c3    synthesis          -           -             -      -         -     -              ``r30_start_timing.rst``
+r31   41a340f    global route       0.0         0             -44.5  298       -     31,785         ``r30_start_timing.rst``
+r32   ad6d3c3    global route       -35.6       -0.049        -68.7  268       -     31,871         ``r30_start_timing.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -101,9 +101,12 @@ are those after global routing and its repair (hold at FF), with the
 overflow of the first route, and it was stopped as detailed routing began.
 r29 ran r28's netlist and floorplan (RTL of ``b6a7bab``) with the flow of
 ``1e7d123``, from global placement. Its figures are those after global
-routing and its repair. r30 ran the RTL and flow of ``1e7d123`` from
-synthesis. Its figures are those of the first global route, before the
-repair, during which it was stopped. r31 and r32 ran the RTL of their commits with the same flow from synthesis, and their figures are those of the last stage that had ended when the table was written, hold at FF and area after placement.
+routing and its repair. r30 ran the RTL and flow of ``1e7d123`` from synthesis. Its figures are
+those of the first global route, before the repair, during which it was
+stopped. r31 and r32 ran the RTL of their commits with the same flow from
+synthesis. The figures of r31 are those after global routing and its repair,
+with the overflow of the first route, and so are those of r32, whose
+detailed routing had not ended when this table was written.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

@@ -68,7 +68,41 @@ Hold cells, local pass               6             8             9
 Design area after placement          30,561 um2    30,917 um2    30,864 um2
 ==================================== ============= ============= =============
 
-The global route of r31 had not ended when this record was written.
+On its first global route r31 read -119.3 ps on 470 endpoints (-28.82 ns)
+at SS and -44.5 ps (102) of hold at FF. The worst paths run from the
+commit (``u_rx_decoder.ctl_valid``) into the generator's restore of the
+frame record (123 endpoints) and from ``u_tx_arbiter.storm_left`` to the
+enables of the tx clock gates (196 endpoints). The repair on global-route
+parasitics then met setup at SS (worst slack 0.0 ps, one endpoint at the
+limit, no TNS), the first run of the block to do so at this stage, at a
+design area of 31,785 um2 (60%, the repair's utilization limit). Hold
+read -44.5 ps on 97 endpoints at FF and -23.6 ps on 5 at SS, which the
+passes after routing repair, and 18 pins were over the slew limit at SS
+(worst 551.5 ps against 320 ps). The first route overflowed by 298.
+
+r32 ran the RTL of ``ad6d3c3`` (r31 without the descriptor address change,
+section 4) and read +15.9 ps of setup at SS after placement, +24.1 ps after
+the tree stage and after the hold passes, whose five passes added 887, 47,
+11, 1,689 and 10 cells. Its worst path runs from
+``u_rx_decoder.nak_hint_seq`` into the retry controller's free read
+(``free_issue``), and the path into the descriptor address had 48.3 ps.
+Its first global route overflowed by 268 and read -141.7 ps on 375
+endpoints (-17.71 ns) at SS, led by ``u_tx_arbiter.middle`` into the
+enables of the tx clock gates (181 endpoints), and -61.2 ps (105) of hold
+at FF. After the repair on global-route parasitics setup at SS read
+-35.6 ps on 3 endpoints (-0.049 ns), at a design area of 31,871 um2:
+
+.. code-block:: text
+
+   -35.6  u_tx_arbiter.middle$_SDFFE_PP0P_/QN -> u_stats_counters.inc_held[266]$_SDFF_PP0_/D
+   -13.6  u_rx_decoder.nak_hint_seq[4]$_DFF_P_/QN -> u_retry_controller.free_issue[11]$_SDFFE_PP0P_/D
+     0.0  u_tx_arbiter.tx_data[6]$_DFF_P_/QN -> scan_lockup_15_0/D
+
+Hold then read -68.7 ps on 104 endpoints at FF, -52.9 ps on 8 at SS and
+-14.5 ps on 20 ring_clk endpoints at FF, all left to the passes after
+routing, and 28 pins were over the slew limit at SS (worst 533.0 ps at a
+scan enable trunk buffer). Detailed routing of r32 started from this
+database.
 
 4. What did not run
 ===================

@@ -55,7 +55,9 @@ The RTL at `ad6d3c3` mends the faults of the retry controller, frame
 generator, script engine and transmit arbiter listed in the run records and
 the review table, each with a bench case that failed before its mend
 (`tests/cases/README.rst`). It passes all 12 bench runs, coverage and the
-mutant check, and its synthesized netlist of r32 GATESIM_TEXT. No database of this RTL has
+mutant check, and its synthesized netlist of r32 passes the 12 runs from three random
+starts and from all ones (`signoff run --only gatesim`, whose part on the
+final database has no database to run on). No database of this RTL has
 been routed in detail, so no layout figure in the table above is of this
 RTL.
 
@@ -69,10 +71,19 @@ Three runs on the way to this RTL went as far as global routing
   N3) and the registered room checks of the frame start. Its tree stage
   missed by 47.8 ps on the frame start's credit compare.
 - r31 added a registered credit check and a change of the descriptor read
-  address. Its setup at SS was +50.1 ps after the tree stage and +34.0 ps after the hold passes, and its first global route had not ended when these figures were written. The descriptor address change was then taken
-  back, because twelve NAKs of the window's end in a row left 7 idle cycles
-  inside a replay with it. The RTL at `ad6d3c3` is therefore that of
-  r31 without it, and its own run (r32) had reached placement when these
+  address. Its setup at SS was +50.1 ps after the tree stage and +34.0 ps
+  after the hold passes, and -119.3 ps on 470 endpoints on its first global
+  route (r28: -201.7 ps on 1,238), led by the commit into the generator's
+  restore and the pause-storm count into the tx clock gate enables. The
+  repair on global-route parasitics then met setup at SS (0.0 ps), the first
+  run to do so at that stage, with hold at FF -44.5 ps on 97 endpoints
+  before the passes after routing. The descriptor address change was then
+  taken back, because twelve NAKs of the window's end in a row left 7 idle
+  cycles inside a replay with it. The RTL at `ad6d3c3` is therefore that of
+  r31 without it, and its own run (r32) read +24.1 ps of setup at SS after
+  its hold passes and -35.6 ps on 3 endpoints after the repair on
+  global-route parasitics, with hold at FF -68.7 ps on 104 endpoints left to
+  the passes after routing. Its detailed routing had not ended when these
   figures were written.
 
 The path from the receive decoder's NAK hint into the descriptor address
