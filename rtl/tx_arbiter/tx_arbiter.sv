@@ -363,28 +363,47 @@ module tx_arbiter (
     // =========================================================================
     // Statistics
     // =========================================================================
-    // The link control word is counted from the output register. The word
-    // after a core reset leaves in the first cycle out of reset, while the
-    // statistics reset still holds, and a count taken from the choice would
-    // be lost.
+    // Every count is taken from a register beside the output register. The
+    // word after a core reset leaves in the first cycle out of reset, while
+    // the statistics reset still holds, and a count taken from the choice
+    // would be lost. The register also keeps the east choice off the long
+    // wires to the statistics block.
     logic control_sent;
+    logic replayed_sent;
+    logic pause_sent;
+    logic dropped_written;
+    logic corrupted_sent;
+    logic new_written;
+    logic cut_sent;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            control_sent <= 1'b0;
+            control_sent    <= 1'b0;
+            replayed_sent   <= 1'b0;
+            pause_sent      <= 1'b0;
+            dropped_written <= 1'b0;
+            corrupted_sent  <= 1'b0;
+            new_written     <= 1'b0;
+            cut_sent        <= 1'b0;
         end else begin
-            control_sent <= (send == SEND_CONTROL);
+            control_sent    <= (send == SEND_CONTROL);
+            replayed_sent   <= (send == SEND_REPLAY) & replay_eop;
+            pause_sent      <= (send == SEND_PAUSE);
+            dropped_written <= new_write & new_eop & new_drop;
+            corrupted_sent  <= word_corrupt;
+            new_written     <= new_write & new_eop;
+            cut_sent        <= word_cut | ((send == SEND_NEW) & new_eop & ~new_write);
         end
     end
 
     assign stat_tx_frame        = tx_valid & tx_eop;
     assign stat_tx_bytes        = tx_valid ? (tx_eop ? (7'd64 - {1'b0, tx_empty}) : 7'd64) : 7'd0;
-    assign stat_replayed_frame  = (send == SEND_REPLAY) & replay_eop;
+    assign stat_replayed_frame  = replayed_sent;
     assign stat_control_frame   = control_sent;
-    assign stat_pause_frame     = (send == SEND_PAUSE);
-    assign stat_dropped_frame   = new_write & new_eop & new_drop;
-    assign stat_corrupted_frame = word_corrupt;
-    assign stat_new_frame       = new_write & new_eop;
-    assign stat_cut_frame       = word_cut | ((send == SEND_NEW) & new_eop & ~new_write);
+    assign stat_pause_frame     = pause_sent;
+    assign stat_dropped_frame   = dropped_written;
+    assign stat_corrupted_frame = corrupted_sent;
+    assign stat_new_frame       = new_written;
+    assign stat_cut_frame       = cut_sent;
 
 endmodule
