@@ -383,9 +383,10 @@ PAUSE_STORM After the frame, the given number of PAUSE frames are sent back to
 STAMP       Only the time-stamp is taken
 =========== ===================================================================
 
-Every firing records in the slot the core-side time-stamp as it stands in
-the cycle in which the generator starts the frame. When nothing holds the
-frame back, that cycle is 6 cycles ahead of its first word at the east port.
+Every firing records in the slot the core-side time-stamp of the cycle
+before the one in which the generator starts the frame, because the
+time-stamp reaches the generator through a register. When nothing holds the
+frame back, that is 7 cycles ahead of its first word at the east port.
 A slot fires at most once per arming. If its frame is cut by a replay, the
 action is lost with it, and the regenerated frame is sent without it.
 

@@ -1409,9 +1409,10 @@ module cowra_llr_tb;
   endtask
 
   // Stamps on frames that start at every position of the ts period. With
-  // only new frames on the east side, each frame leaves a fixed number of
-  // cycles after its start, so at 1 ns resolution every stamp lies the same
-  // time before its frame's first word (spec 11).
+  // only new frames on the east side, nothing holds a frame back, so every
+  // stamp is that of the cycle 7 cycles ahead of its frame's first word
+  // (spec 4.5, 11). The cycle count that first_sop_cycle holds leads the ToD
+  // driven here by one cycle, so the offset reads 8 ns.
   task automatic check_stamp_phases();
     longint offset[8];
     new_script();
@@ -1422,9 +1423,9 @@ module cowra_llr_tb;
     settle("faults stamps");
     for (int s = 0; s < 8; s++) begin
       check_stamp(s, 3 + s, "faults stamps", offset[s]);
-      if (offset[s] != offset[0])
-        fail($sformatf("slot %0d stamp %0d ns before its frame's first word, slot 0 %0d ns (spec 11: 1 ns resolution)",
-                       s, offset[s], offset[0]));
+      if (offset[s] != 8)
+        fail($sformatf("slot %0d stamp %0d ns before its frame's first word count, expected 8 ns (spec 4.5, 11)",
+                       s, offset[s]));
     end
   endtask
 
