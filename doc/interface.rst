@@ -170,6 +170,14 @@ correct and a test must accept both.
 |                                                       | restarts that replay 11 cycles after its    |
 |                                                       | own eop                                     |
 +-------------------------------------------------------+---------------------------------------------+
+| Control frames with the NAK flag that start no        | A replay of 64-byte frames goes on at one   |
+| replay, one per cycle during a replay                 | word per cycle when e lies outside the      |
+|                                                       | window or the word has a PCS error. With a  |
+|                                                       | bad FCS and e inside the window, five in a  |
+|                                                       | row cost no cycle and a run of n costs up   |
+|                                                       | to n - 5 idle cycles (section 8.1 of the    |
+|                                                       | specification)                              |
++-------------------------------------------------------+---------------------------------------------+
 | ACK timeout during a replay                           | Cannot happen: the timer is held during a   |
 |                                                       | replay                                      |
 +-------------------------------------------------------+---------------------------------------------+

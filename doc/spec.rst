@@ -440,7 +440,9 @@ A good CONTROL frame with expected sequence number e is handled as follows.
 
 A frame that entered the window after the NAK's descriptor read is still
 replayed if the replay reaches it, but it cannot be the NAK's own frame, so a
-descriptor row is never read before its write.
+descriptor row is never read before its write. A NAK whose e lies outside the
+window at cycle 2, or whose word carries a PCS error or is shorter than 64
+bytes, reads no descriptor of e and takes no read cycle from a running replay.
 
 Acknowledged frames are freed in the background. The controller reads the
 descriptor of each freed frame in a cycle when neither a NAK read nor a
@@ -638,7 +640,7 @@ limit of 12. The stages are listed below.
 ====== ====================================================================================
 Cycle  Stage
 ====== ====================================================================================
-1      Input register
+1      Input register. e judged against each window that cycle 2 can hold
 2      FCS stage 1. Opcode, NAK flag and expected sequence decoded, descriptor read
        issued (reads win over buffered writes), oldest and next recorded with it
 3, 4   FCS stages 2 and 3
@@ -666,20 +668,22 @@ bank is free, and holds up to eight descriptors ahead of its words. Each
 descriptor bank has a four-entry write buffer with read bypass, so a write waits
 for a free cycle and is never lost.
 
-The NAK flag is taken at cycle 2 ahead of the FCS check. A control frame with
-the flag set takes a replay context of its own for its descriptor read, and
+The NAK flag is taken at cycle 2 ahead of the FCS check. The window test of
+cycle 2 is made at cycle 1 for oldest as it stands or as the ACK of that cycle
+sets it, and for next as it stands or one frame on, and the moves registered at
+cycle 1 pick the result. A control frame with the flag set, e inside the window
+and no PCS error takes a replay context of its own for its descriptor read, and
 four contexts hold the running replay and a NAK at each of cycles 3 to 5. NAKs
 on consecutive cycles therefore each reach cycle 11 with their own first word.
 A NAK that will commit needs a prefetch read in each of cycles 3 to 5 to replay
-without an idle cycle, and a NAK whose e lay outside the window at cycle 2
-makes no prefetch reads. Each bank takes one read per cycle, in the order of
-the table below.
+without an idle cycle. Each bank takes one read per cycle, in the order of the
+table below.
 
 ==== ============================== ===========================================================
 Rank Read                           Rule
 ==== ============================== ===========================================================
-1    Descriptor of e                Cycle 2 of a control frame with the NAK flag set, or of an
-                                    ACK timeout
+1    Descriptor of e                Cycle 2 of a control frame with the NAK flag set and e
+                                    inside the window, or of an ACK timeout
 2    Running replay, first read     Unless six or more of its descriptors are held or in
                                     flight, or it restarted in the last cycle while the NAK at
                                     cycle 5 is set to commit
@@ -690,10 +694,18 @@ Rank Read                           Rule
 7    Background free                No buffered write waiting on the bank
 ==== ============================== ===========================================================
 
-Below six descriptors, a control frame with the NAK flag set therefore takes
-the running replay's bank for at most one cycle, and six cover four such
-frames in a row on the bank it needs next. A control frame without the flag
-never leaves an idle cycle inside a replay.
+Below six descriptors, a read of rank 1 therefore takes the running replay's
+bank for at most one cycle. The replay reads its descriptors in order, so a run
+of rank 1 reads on one bank, one per cycle, holds its prefetch until the run
+ends. A control frame with a bad FCS and e inside the window is known bad only
+at cycle 5, after its read, so such frames make rank 1 reads. Up to five of
+them in a row cost a replay of 64-byte frames no cycle. A longer run of n such
+frames on one bank costs the replay up to n - 5 idle cycles, depending on the
+phase of its prefetch (six cost up to one, seven up to two, fourteen up to
+nine). The bench shows these figures 30 cycles into a replay of 120 frames.
+Such frames mixed one to one with frames that make no rank 1 read cost nothing
+in runs of up to fourteen. A control frame without the flag, with e outside
+the window or with a PCS error never leaves an idle cycle inside a replay.
 
 8.2 Received frame end to link control word
 -------------------------------------------

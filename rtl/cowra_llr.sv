@@ -63,6 +63,8 @@ module cowra_llr #(
     logic         nak_hint_valid;
     logic [11:0]  nak_hint_seq;
     logic         nak_hint_flag;
+    logic         nak_early_valid;
+    logic [11:0]  nak_early_seq;
     logic         ctl_valid;
     logic [11:0]  ctl_expect;
     logic         ctl_nak;
@@ -296,6 +298,8 @@ module cowra_llr #(
         .nak_hint_valid (nak_hint_valid),
         .nak_hint_seq   (nak_hint_seq),
         .nak_hint_flag  (nak_hint_flag),
+        .nak_early_valid (nak_early_valid),
+        .nak_early_seq  (nak_early_seq),
         .ctl_valid      (ctl_valid),
         .ctl_expect     (ctl_expect),
         .ctl_nak        (ctl_nak),
@@ -438,6 +442,8 @@ module cowra_llr #(
         .nak_hint_valid      (nak_hint_valid),
         .nak_hint_seq        (nak_hint_seq),
         .nak_hint_flag       (nak_hint_flag),
+        .nak_early_valid     (nak_early_valid),
+        .nak_early_seq       (nak_early_seq),
         .ctl_valid           (ctl_valid),
         .ctl_expect          (ctl_expect),
         .ctl_nak             (ctl_nak),

@@ -698,6 +698,7 @@ module cowra_llr_tb;
     check_fourth_context();
     check_last_frame_naks();
     check_end_naks_in_replay();
+    check_quiet_naks_in_replay();
     check_stats("nak_stress");
     check_window("nak_stress");
     if (naks < 8) fail("fewer than 8 NAKs");
@@ -954,7 +955,7 @@ module cowra_llr_tb;
     settle("nak_stress NAK of an entering frame");
 
     new_script();
-    add_send(300, 64, 0, 2);
+    add_send(400, 64, 0, 2);
     start_engine();
     for (int trial = 0; trial < 6; trial++) begin
       int e;
@@ -2635,6 +2636,62 @@ module cowra_llr_tb;
       free_window();
     end
     settle("nak_stress NAKs of the window's end");
+  endtask
+
+  // Control frames with the NAK flag that start no replay, on consecutive
+  // cycles 30 cycles into a replay of 120 frames of 64 bytes, every e on one
+  // descriptor bank: 7 and 14 with e far ahead of the window, behind the
+  // oldest frame or on a word with a PCS error, then 5 with a bad FCS and e
+  // inside the window, the longest run that the held descriptors cover in
+  // every phase of the prefetch, and 14 that alternate between the two
+  // kinds. No east cycle may be idle inside the replay (spec 5.2, 8.1).
+  localparam int COVERED_BAD_NAKS = 5;
+
+  task automatic send_quiet_nak(int kind, int n, int j, int parity);
+    int far   = (seq_add(n, 400 + 2 * j) & ~1) | parity;
+    int stale = (seq_add(n, -10 - 2 * j) & ~1) | parity;
+    int live  = (seq_add(n, 40 + 2 * j) & ~1) | parity;
+    case (kind)
+      0:       u_partner.send_control(far, 1'b1);
+      1:       u_partner.send_control(stale, 1'b1);
+      2:       u_partner.send_control(live, 1'b1, 1'b0, 'x, 1'b0, 1'b1);
+      3:       u_partner.send_control(live, 1'b1, 1'b1);
+      default: if (j % 2 == 0) u_partner.send_control(live, 1'b1, 1'b1);
+               else u_partner.send_control(far, 1'b1);
+    endcase
+  endtask
+
+  task automatic check_quiet_naks_in_replay();
+    new_script();
+    add_send(2600, 64, 0, 4);
+    u_partner.acks_on = 0;
+    start_engine();
+    for (int trial = 0; trial < 16; trial++) begin
+      int n;
+      int idle   = 0;
+      int kind   = trial / 4 < 3 ? trial / 4 : 3 + trial % 2;
+      int parity = trial / 4 < 3 ? trial % 2 : (trial / 2) % 2;
+      int count  = trial / 4 < 3 ? (trial % 4 < 2 ? 7 : 14) : (kind == 3 ? COVERED_BAD_NAKS : 14);
+      int start  = 30 + (trial / 2) % 2;
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
+      n = seq_add(u_score.definite_next, -120);
+      u_partner.send_control(n, 1'b1);
+      do @(negedge core_clk);
+      while (!is_data_sop(n));
+      for (int k = 1; k < 110; k++) begin
+        @(negedge core_clk);
+        if (tx_valid !== 1'b1) idle++;
+        if (k == start)
+          for (int j = 0; j < count; j++) send_quiet_nak(kind, n, j, parity);
+      end
+      if (idle != 0)
+        fail($sformatf("%0d idle cycles inside the replay from %0d after %0d NAK words of kind %0d that start no replay (spec 5.2, 8.1)",
+                       idle, n, count, kind));
+      free_window();
+    end
+    u_partner.acks_on = 1;
+    wait_engine_idle(80);
+    settle("nak_stress NAK words that start no replay");
   endtask
 
   // NAKs of n to n + 3 on four consecutive cycles leave the replay from

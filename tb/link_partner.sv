@@ -160,7 +160,7 @@ module link_partner (
 
   // A link control word ahead of queued frames, at the next frame boundary.
   task automatic send_control(int expected_seq, bit nak, bit bad_fcs = 0, logic [127:0] credit_totals = 'x,
-                              bit use_totals = 0);
+                              bit use_totals = 0, bit word_error = 0);
     west_word_t   w;
     logic [127:0] t = use_totals ? credit_totals : totals();
     w.data = control_word(expected_seq, nak, t);
@@ -168,9 +168,9 @@ module link_partner (
     w.sop   = 1'b1;
     w.eop   = 1'b1;
     w.empty = 6'h0;
-    w.error = 1'b0;
+    w.error = word_error;
     control_queue.push_back(w);
-    if (!bad_fcs) begin
+    if (!bad_fcs && !word_error) begin
       acked = expected_seq;
       last_totals = t;
     end

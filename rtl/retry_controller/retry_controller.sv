@@ -10,6 +10,8 @@ module retry_controller (
     input  logic         nak_hint_valid,
     input  logic [11:0]  nak_hint_seq,
     input  logic         nak_hint_flag,
+    input  logic         nak_early_valid,
+    input  logic [11:0]  nak_early_seq,
     input  logic         ctl_valid,
     input  logic [11:0]  ctl_expect,
     input  logic         ctl_nak,
@@ -125,6 +127,14 @@ module retry_controller (
     logic              hint_inside;
     logic              timeout_fire;
     logic              timeout_inject;
+    logic [3:0]        early_inside;
+    logic [1:0]        early_open;
+    logic              hint_clean;
+    logic [3:0]        hint_window;
+    logic [1:0]        hint_open;
+    logic              entered;
+    logic              hint_window_now;
+    logic              hint_open_now;
 
     logic        check_current;
     logic        check_previous;
@@ -167,11 +177,41 @@ module retry_controller (
     assign shadow_busy    = (shadow_age != 3'd0);
     assign timeout_held   = |(shadow_age & shadow_timed);
 
-    // Only a NAK, or a timeout, takes a shadow. Other control frames read
-    // the descriptor of e for the free pointer, after the replay prefetch.
+    // Window test of cycle 2, made at cycle 1
+    //
+    // e is judged one cycle ahead against every window that cycle 2 can
+    // hold: oldest as it stands or moved by this cycle's ACK, next as it
+    // stands or stepped by this cycle's entry. The registered moves pick the
+    // result, so that the NAK hint stays off the read choice and a NAK that
+    // can never replay takes no bank from the running replay.
+    assign early_inside[0] = in_range(nak_early_seq, oldest, next);
+    assign early_inside[1] = in_range(nak_early_seq, oldest, next_following);
+    assign early_inside[2] = in_range(nak_early_seq, ctl_expect, next);
+    assign early_inside[3] = in_range(nak_early_seq, ctl_expect, next_following);
+    assign early_open[0]   = (nak_early_seq != next);
+    assign early_open[1]   = (nak_early_seq != next_following);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hint_clean <= 1'b0;
+            entered    <= 1'b0;
+        end else begin
+            hint_clean <= nak_early_valid;
+            entered    <= enter_valid;
+        end
+        hint_window <= early_inside;
+        hint_open   <= early_open;
+    end
+
+    assign hint_window_now = hint_window[{ack_applied, entered}];
+    assign hint_open_now   = hint_open[entered];
+
+    // Only a NAK inside the window, or a timeout, takes a shadow. Other
+    // control frames read the descriptor of e for the free pointer, after
+    // the replay prefetch.
     assign timeout_inject = timeout_fire & ~nak_hint_valid & ~shadow_busy & ~running;
-    assign hint_read      = (nak_hint_valid & nak_hint_flag & (nak_hint_seq != next)) | timeout_inject;
-    assign probe_read     = nak_hint_valid & ~nak_hint_flag & (nak_hint_seq != next);
+    assign hint_read      = (hint_clean & hint_window_now) | timeout_inject;
+    assign probe_read     = nak_hint_valid & ~nak_hint_flag & hint_open_now;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -864,6 +904,18 @@ module retry_controller (
         if (!rst && commit && !shadow_timeout) begin
             assert (ctl_expect == shadow_seq)
                 else $error("retry_controller: NAK sequence differs from its hint");
+        end
+    end
+
+    // The early window test must match the window of cycle 2
+    always_ff @(posedge clk) begin
+        if (!rst && nak_hint_valid) begin
+            assert ((hint_window_now == hint_inside) && (hint_open_now == (nak_hint_seq != next)))
+                else $error("retry_controller: early window test differs from the window at the read");
+        end
+        if (!rst && hint_clean) begin
+            assert (nak_hint_valid && nak_hint_flag)
+                else $error("retry_controller: early NAK without its hint");
         end
     end
 

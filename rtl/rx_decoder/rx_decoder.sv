@@ -16,6 +16,8 @@ module rx_decoder (
   output logic         nak_hint_valid,
   output logic [11:0]  nak_hint_seq,
   output logic         nak_hint_flag,
+  output logic         nak_early_valid,
+  output logic [11:0]  nak_early_seq,
 
   output logic         ctl_valid,
   output logic [11:0]  ctl_expect,
@@ -175,6 +177,13 @@ module rx_decoder (
   // frame. The retry controller only uses it to choose its reads.
   assign nak_hint_seq  = frame_field[11:0];
   assign nak_hint_flag = frame_nak;
+
+  // The same NAK one cycle earlier, from the input register, so that the
+  // retry controller can judge e against its window before the read.
+  // A word with a PCS error or empty lanes is already known to be bad.
+  assign nak_early_valid = in_valid && in_sop && in_eop && word_control && in_data[120]
+                        && !in_error && (in_empty == 6'd0);
+  assign nak_early_seq   = word_field[11:0];
 
   // ===========================================================================
   // Cycles 2 to 4: FCS check

@@ -20,6 +20,8 @@ module tb_rx_decoder;
   logic         nak_hint_valid;
   logic [11:0]  nak_hint_seq;
   logic         nak_hint_flag;
+  logic         nak_early_valid;
+  logic [11:0]  nak_early_seq;
   logic         ctl_valid;
   logic [11:0]  ctl_expect;
   logic         ctl_nak;
@@ -421,6 +423,9 @@ module tb_rx_decoder;
   int count_other;
   int count_discard;
   int count_hint;
+  int count_early;
+  logic        early_last_valid = 1'b0;
+  logic [11:0] early_last_seq;
   int count_sent_with_event;
   int errors;
 
@@ -623,6 +628,16 @@ module tb_rx_decoder;
         check("nak_hint_flag", 256'(nak_hint_flag), 256'(results[cycle + 3].nak), cycle);
       end
     end
+    // The early NAK is the hint one cycle ahead, and a good NAK always has it
+    if (early_last_valid && !rst) begin
+      check("nak_hint_valid after nak_early_valid", 256'(hint && nak_hint_flag), 256'(1), cycle);
+      check("nak_hint_seq after nak_early_valid", 256'(nak_hint_seq), 256'(early_last_seq), cycle);
+    end else if (hint && results.exists(cycle + 3) && results[cycle + 3].control_good && results[cycle + 3].nak) begin
+      check("nak_early_valid ahead of a good NAK", 256'(0), 256'(1), cycle);
+    end
+    count_early += int'(nak_early_valid);
+    early_last_valid = nak_early_valid;
+    early_last_seq   = nak_early_seq;
     check("ctl_valid", 256'(ctl_valid), 256'(result.control_good), cycle);
     if (result.control_good) begin
       check("ctl_expect", 256'(ctl_expect), 256'(result.field[11:0]), cycle);
@@ -702,12 +717,12 @@ module tb_rx_decoder;
       hints.delete(cycle);
     end
 
-    $display("accepted %0d duplicate %0d gap %0d nak %0d bad %0d control %0d pause %0d other %0d discard %0d hint %0d sent-with-event %0d",
+    $display("accepted %0d duplicate %0d gap %0d nak %0d bad %0d control %0d pause %0d other %0d discard %0d hint %0d early %0d sent-with-event %0d",
              count_accepted, count_duplicate, count_gap, count_nak, count_bad, count_control,
-             count_pause, count_other, count_discard, count_hint, count_sent_with_event);
+             count_pause, count_other, count_discard, count_hint, count_early, count_sent_with_event);
     if (count_accepted < 100 || count_duplicate < 5 || count_gap < 5 || count_nak < 5
         || count_bad < 20 || count_control < 50 || count_pause < 20 || count_other < 20
-        || count_discard < 5 || count_hint < 50 || count_sent_with_event < 5) begin
+        || count_discard < 5 || count_hint < 50 || count_early < 20 || count_sent_with_event < 5) begin
       $display("ERROR coverage below its floor");
       errors++;
     end

@@ -31,6 +31,8 @@ module tb_rx_tx;
     logic         nak_hint_valid;
     logic [11:0]  nak_hint_seq;
     logic         nak_hint_flag;
+    logic         nak_early_valid;
+    logic [11:0]  nak_early_seq;
     logic         ctl_valid;
     logic [11:0]  ctl_expect;
     logic         ctl_nak;
@@ -83,6 +85,8 @@ module tb_rx_tx;
         .nak_hint_valid (nak_hint_valid),
         .nak_hint_seq   (nak_hint_seq),
         .nak_hint_flag  (nak_hint_flag),
+        .nak_early_valid (nak_early_valid),
+        .nak_early_seq  (nak_early_seq),
         .ctl_valid      (ctl_valid),
         .ctl_expect     (ctl_expect),
         .ctl_nak        (ctl_nak),
@@ -104,6 +108,8 @@ module tb_rx_tx;
         .nak_hint_valid    (nak_hint_valid),
         .nak_hint_seq      (nak_hint_seq),
         .nak_hint_flag     (nak_hint_flag),
+        .nak_early_valid   (nak_early_valid),
+        .nak_early_seq     (nak_early_seq),
         .ctl_valid         (ctl_valid),
         .ctl_expect        (ctl_expect),
         .ctl_nak           (ctl_nak),

@@ -24,6 +24,8 @@ module tb_tx_path;
     logic         nak_hint_valid = 1'b0;
     logic [11:0]  nak_hint_seq = '0;
     logic         nak_hint_flag = 1'b0;
+    logic         nak_early_valid = 1'b0;
+    logic [11:0]  nak_early_seq = '0;
     logic         ctl_valid = 1'b0;
     logic [11:0]  ctl_expect = '0;
     logic         ctl_nak = 1'b0;
@@ -231,9 +233,14 @@ module tb_tx_path;
 
     // Inputs for cycle n are driven at the falling edge inside cycle n
     always @(negedge clk) begin
-        nak_hint_valid = 1'b0;
-        ctl_valid      = 1'b0;
+        nak_hint_valid  = 1'b0;
+        nak_early_valid = 1'b0;
+        ctl_valid       = 1'b0;
         foreach (controls[i]) begin
+            if (controls[i].eop_cycle + 1 == cycle) begin
+                nak_early_valid = controls[i].nak;
+                nak_early_seq   = 12'(controls[i].expected_value);
+            end
             if (controls[i].eop_cycle + 2 == cycle) begin
                 nak_hint_valid = 1'b1;
                 nak_hint_seq   = 12'(controls[i].expected_value);
