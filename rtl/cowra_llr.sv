@@ -90,6 +90,8 @@ module cowra_llr #(
     logic         engine_stop;
     logic         gen_idle;
     logic [31:0]  next_frame_index;
+    logic [31:0]  restore_index;
+    logic         restored;
     logic         frame_start;
     logic         fault_corrupt;
     logic         fault_drop;
@@ -350,6 +352,8 @@ module cowra_llr #(
         .engine_stop       (engine_stop),
         .gen_idle          (gen_idle),
         .next_frame_index  (next_frame_index),
+        .restore_index     (restore_index),
+        .restored          (restored),
         .frame_start       (frame_start),
         .fault_corrupt     (fault_corrupt),
         .fault_drop        (fault_drop),
@@ -593,6 +597,8 @@ module cowra_llr #(
         .cmd_ready         (cmd_ready),
         .gen_idle          (gen_idle),
         .next_frame_index  (next_frame_index),
+        .restore_index     (restore_index),
+        .restored          (restored),
         .frame_start       (frame_start),
         .fault_corrupt     (fault_corrupt),
         .fault_drop        (fault_drop),

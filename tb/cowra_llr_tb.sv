@@ -1197,9 +1197,60 @@ module cowra_llr_tb;
     end
     wait_engine_idle(50);
     settle("cut short");
+    check_one_word_replay();
 
     check_stats("cut");
     check_window("cut");
+  endtask
+
+  // NAKs of a 64-byte frame that is the window's last, with its eop word
+  // at the east port 1 or 2 cycles after the NAK's, so that the replay is
+  // that one word and cuts the 1,024-byte frame behind it after two words.
+  // A SEND of each length under a LOOP keeps the two alternating. The cut
+  // frame starts again with one idle cycle after the replayed word (spec 5.5).
+  task automatic check_one_word_replay();
+    for (int trial = 0; trial < 8; trial++) begin
+      int lead = 1 + trial % 2;
+      int n = 16 + 2 * (trial / 2);
+      int first_seq;
+      int period;
+      int nak_cycle;
+      int replayed = -1;
+      int resumed = -1;
+      new_script();
+      add_send(1, 64, 0, 0);
+      add_send(1, 1024, 0, 0);
+      for (int k = 1; k < 24; k++) begin
+        u_score.add_send(1, 64, 0, 0, 0, 0);
+        u_score.add_send(1, 1024, 0, 0, 0, 0);
+      end
+      script.push_back(op_loop(0, 23));
+      u_partner.acks_on = 0;
+      start_engine();
+      first_seq = u_score.seq_base;
+      while (u_score.first_sop_cycle[n - 2] < 0) @(negedge core_clk);
+      period = u_score.first_sop_cycle[n - 2] - u_score.first_sop_cycle[n - 4];
+      nak_cycle = u_score.first_sop_cycle[n - 2] + period - lead;
+      while (int'(cycle) < nak_cycle - 1) @(posedge core_clk);
+      u_partner.expected = seq_add(first_seq, n);
+      u_partner.send_control(seq_add(first_seq, n), 1'b1);
+      for (int k = 0; k < 40 && resumed < 0; k++) begin
+        @(negedge core_clk);
+        if (replayed < 0 && int'(cycle) > nak_cycle + 2 && is_data_sop(seq_add(first_seq, n)))
+          replayed = cycle;
+        else if (replayed >= 0 && tx_valid === 1'b1)
+          resumed = cycle;
+      end
+      if (replayed < 0)
+        fail($sformatf("bench: one-word replay, trial %0d: frame %0d not replayed", trial, n));
+      if (replayed >= 0 && !(resumed == replayed + 2 && is_data_sop(seq_add(first_seq, n + 1))))
+        fail($sformatf("one-word replay, trial %0d: frame %0d again %0d cycles after the replayed word, expected 2 (spec 5.5)",
+                       trial, n + 1, resumed - replayed));
+      wait_engine_idle(50);
+      u_partner.send_control(u_partner.expected, 1'b1);
+      wait_cycles(100);
+      settle($sformatf("cut one-word replay, trial %0d", trial));
+    end
   endtask
 
   // ===========================================================================

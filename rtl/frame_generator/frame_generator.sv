@@ -23,6 +23,8 @@ module frame_generator
 
     // Trigger slots
     output logic [31:0]  next_frame_index,
+    output logic [31:0]  restore_index,
+    output logic         restored,
     output logic         frame_start,
     input  logic         fault_corrupt,
     input  logic         fault_drop,
@@ -220,7 +222,6 @@ module frame_generator
     logic                          checkpoint_write;
     logic [2:0]                    checkpoint_write_index;
     logic                          restore_now;
-    logic                          restored;
     logic                          regenerating;
     logic [11:0]                   seq_fresh;
     logic                          stop_clear;
@@ -390,8 +391,8 @@ module frame_generator
     // The room flags are registered one cycle ahead, for the record and
     // sequence number of the next cycle, which keeps the free-space compares
     // off the start decision. Frees only add room, so a waiting frame starts
-    // at most one cycle late, and a restore clears both flags because no
-    // frame starts in the cycle after it.
+    // at most one cycle late. A restore sets both flags, because the
+    // restored frame had room at its first start and frees never pass it.
     assign window_room_held      = window_has_room(seq, free_seq);
     assign window_room_following = window_has_room(seq_following, free_seq);
     assign ring_room_held        = ring_has_room(record.offset, record.end_unit, free_pointer);
@@ -421,10 +422,16 @@ module frame_generator
     assign credit_fits_held   = credit_covers(available_held, record.units, pending_held, 8'd0);
     assign credit_fits_loaded = credit_covers(available_loaded, record_next.units, pending_loaded, started_loaded);
 
+    // The returned totals can fall, so the credit flag of a restored frame
+    // is cleared and loaded again in the cycle after the restore.
     always_ff @(posedge clk) begin
-        if (rst || restore_now) begin
+        if (rst) begin
             window_room <= 1'b0;
             ring_room   <= 1'b0;
+            credit_fits <= 1'b0;
+        end else if (restore_now) begin
+            window_room <= 1'b1;
+            ring_room   <= 1'b1;
             credit_fits <= 1'b0;
         end else begin
             window_room <= start ? window_room_following : window_room_held;
@@ -439,14 +446,13 @@ module frame_generator
     // without the lag of the flag.
     assign credit_room = ~credit_gated | credit_fits;
 
-    assign can_start = record_valid & window_room & ring_room & ~paused & template_hit & ~replay_commit & ~stop_clear
-                     & ~restored;
+    assign can_start = record_valid & window_room & ring_room & ~paused & template_hit & ~replay_commit & ~stop_clear;
 
     // The conditions that settle early are kept as a net of their own, so
     // that advance and the replay commit, which arrive late from other units,
     // meet them in one gate ahead of the start fanout.
     assign start_ready = ~emit_active & record_valid & window_room & ring_room & ~paused & template_hit & ~stop_clear
-                       & ~restored & credit_room;
+                       & credit_room;
     assign start       = advance & ~replay_commit & start_ready;
     assign emit_word = advance & emit_active;
 
@@ -546,7 +552,22 @@ module frame_generator
 
     // The script engine registers its slot matches one cycle ahead, for the
     // index shown and the one after it. A restore moves the index back, so
-    // no frame starts in the cycle after it.
+    // the engine also registers matches for restore_index, the index of the
+    // head checkpoint, and takes those in the cycle after a restore.
+    // Checkpoints hold consecutive indices, so restore_index counts the
+    // frames committed since the last restore or engine start.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            restore_index <= 32'd0;
+        end else if (restore_now) begin
+            restore_index <= restore_index;
+        end else if (engine_start) begin
+            restore_index <= 32'd0;
+        end else if (frame_committed) begin
+            restore_index <= restore_index + 32'd1;
+        end
+    end
+
     //
     // Frames numbered below seq_fresh started before the last restore and
     // are started again after it. seq_fresh follows seq at all other times.

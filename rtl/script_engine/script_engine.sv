@@ -47,6 +47,8 @@ module script_engine #(
     input  logic         cmd_ready,
     input  logic         gen_idle,
     input  logic [31:0]  next_frame_index,
+    input  logic [31:0]  restore_index,
+    input  logic         restored,
     input  logic         frame_start,
 
     // Fault injection
@@ -271,6 +273,7 @@ module script_engine #(
     logic        slot_fired_d      [TRIGGER_SLOTS];
     logic        match_same        [TRIGGER_SLOTS];
     logic        match_following   [TRIGGER_SLOTS];
+    logic        match_restore     [TRIGGER_SLOTS];
     logic [31:0] compare_same;
     logic [31:0] compare_following;
 
@@ -280,6 +283,8 @@ module script_engine #(
     logic        hit_following_d   [TRIGGER_SLOTS];
     logic        hit_same          [TRIGGER_SLOTS];
     logic        hit_following     [TRIGGER_SLOTS];
+    logic        hit_restore_d     [TRIGGER_SLOTS];
+    logic        hit_restore       [TRIGGER_SLOTS];
     logic        frame_started;
 
     // Fault flags and storm counts in carry-save form for both choices
@@ -295,16 +300,22 @@ module script_engine #(
     logic        corrupt_following;
     logic        drop_following;
     logic        storm_following;
+    logic        corrupt_restore_d;
+    logic        drop_restore_d;
+    logic        storm_restore_d;
+    logic        corrupt_restore;
+    logic        drop_restore;
+    logic        storm_restore;
     storm_term_t storm_value   [STORM_PAIRS*2];
-    logic        storm_take    [2][STORM_PAIRS*2];
+    logic        storm_take    [3][STORM_PAIRS*2];
     storm_term_t storm_both    [STORM_PAIRS];
-    storm_term_t storm_pair    [2][STORM_PAIRS];
-    storm_term_t storm_sum_d   [2];
-    storm_term_t storm_carry_d [2];
-    storm_term_t storm_sum     [2];
-    storm_term_t storm_carry   [2];
-    storm_term_t storm_total   [2];
-    logic [15:0] storm_count   [2];
+    storm_term_t storm_pair    [3][STORM_PAIRS];
+    storm_term_t storm_sum_d   [3];
+    storm_term_t storm_carry_d [3];
+    storm_term_t storm_sum     [3];
+    storm_term_t storm_carry   [3];
+    storm_term_t storm_total   [3];
+    logic [15:0] storm_count   [3];
 
     // =========================================================================
     // Request decode
@@ -745,7 +756,7 @@ module script_engine #(
     // Next slot state: a write wins over a firing in the same cycle
     always_comb begin
         for (int s = 0; s < TRIGGER_SLOTS; s++) begin
-            slot_hit[s]            = frame_started ? hit_following[s] : hit_same[s];
+            slot_hit[s]            = restored ? hit_restore[s] : frame_started ? hit_following[s] : hit_same[s];
             slot_written[s]        = wr_valid && (wr_slot == 5'(s));
             slot_excluded[s]       = wr_valid_d && (wr_slot_d == 5'(s));
             slot_armed_d[s]        = slot_armed[s];
@@ -789,8 +800,10 @@ module script_engine #(
             slot_armed_fired[s] = slot_armed_kept[s] && (slot_written[s] || !slot_hit[s]);
             match_same[s]       = (slot_index_d[s] == compare_same);
             match_following[s]  = (slot_index_before_d[s] == compare_following);
+            match_restore[s]    = (slot_index_d[s] == restore_index);
             hit_same_d[s]      = slot_armed_kept[s] && match_same[s] && !slot_excluded[s];
             hit_following_d[s] = slot_armed_fired[s] && match_following[s] && !slot_excluded[s];
+            hit_restore_d[s]   = slot_armed_kept[s] && match_restore[s] && !slot_excluded[s];
         end
     end
 
@@ -810,6 +823,7 @@ module script_engine #(
                 stamp_pending[s]     <= 1'b0;
                 hit_same[s]          <= 1'b0;
                 hit_following[s]     <= 1'b0;
+                hit_restore[s]       <= 1'b0;
             end else begin
                 slot_armed[s]        <= slot_armed_d[s];
                 slot_action[s]       <= slot_action_d[s];
@@ -820,6 +834,7 @@ module script_engine #(
                 stamp_pending[s]     <= frame_start && slot_hit[s];
                 hit_same[s]          <= hit_same_d[s];
                 hit_following[s]     <= hit_following_d[s];
+                hit_restore[s]       <= hit_restore_d[s];
                 if (stamp_pending[s]) begin
                     slot_stamp[s] <= stamp_held;
                 end
@@ -851,18 +866,21 @@ module script_engine #(
             storm_value[s]   = '0;
             storm_take[0][s] = 1'b0;
             storm_take[1][s] = 1'b0;
+            storm_take[2][s] = 1'b0;
             if (s < TRIGGER_SLOTS) begin
                 storm_value[s]   = STORM_WIDTH'(slot_storm_d[s]);
                 storm_take[0][s] = (slot_action_d[s] == ACTION_STORM) && !slot_excluded[s]
                                  && slot_armed_kept[s] && match_same[s];
                 storm_take[1][s] = (slot_action_d[s] == ACTION_STORM) && !slot_excluded[s]
                                  && slot_armed_fired[s] && match_following[s];
+                storm_take[2][s] = (slot_action_d[s] == ACTION_STORM) && !slot_excluded[s]
+                                 && slot_armed_kept[s] && match_restore[s];
             end
         end
 
         for (int p = 0; p < STORM_PAIRS; p++) begin
             storm_both[p] = storm_value[2*p] + storm_value[2*p+1];
-            for (int choice = 0; choice < 2; choice++) begin
+            for (int choice = 0; choice < 3; choice++) begin
                 case ({storm_take[choice][2*p+1], storm_take[choice][2*p]})
                     2'b01:   storm_pair[choice][p] = storm_value[2*p];
                     2'b10:   storm_pair[choice][p] = storm_value[2*p+1];
@@ -880,19 +898,25 @@ module script_engine #(
         corrupt_following_d = 1'b0;
         drop_following_d    = 1'b0;
         storm_following_d   = 1'b0;
+        corrupt_restore_d   = 1'b0;
+        drop_restore_d      = 1'b0;
+        storm_restore_d     = 1'b0;
         for (int s = 0; s < TRIGGER_SLOTS; s++) begin
             case (slot_action_d[s])
                 ACTION_CORRUPT: begin
                     corrupt_same_d      = corrupt_same_d || hit_same_d[s];
                     corrupt_following_d = corrupt_following_d || hit_following_d[s];
+                    corrupt_restore_d   = corrupt_restore_d || hit_restore_d[s];
                 end
                 ACTION_DROP: begin
                     drop_same_d      = drop_same_d || hit_same_d[s];
                     drop_following_d = drop_following_d || hit_following_d[s];
+                    drop_restore_d   = drop_restore_d || hit_restore_d[s];
                 end
                 ACTION_STORM: begin
                     storm_same_d      = storm_same_d || hit_same_d[s];
                     storm_following_d = storm_following_d || hit_following_d[s];
+                    storm_restore_d   = storm_restore_d || hit_restore_d[s];
                 end
                 default: ;
             endcase
@@ -900,7 +924,7 @@ module script_engine #(
     end
 
     // Carry-save tree: each level takes the terms in groups of three
-    for (genvar choice = 0; choice < 2; choice++) begin : g_storm
+    for (genvar choice = 0; choice < 3; choice++) begin : g_storm
         for (genvar level = 0; level <= STORM_LEVELS; level++) begin : g_level
             localparam int COUNT = storm_terms_after(level);
 
@@ -947,6 +971,9 @@ module script_engine #(
             corrupt_following <= 1'b0;
             drop_following    <= 1'b0;
             storm_following   <= 1'b0;
+            corrupt_restore   <= 1'b0;
+            drop_restore      <= 1'b0;
+            storm_restore     <= 1'b0;
         end else begin
             frame_started     <= frame_start;
             corrupt_same      <= corrupt_same_d;
@@ -955,6 +982,9 @@ module script_engine #(
             corrupt_following <= corrupt_following_d;
             drop_following    <= drop_following_d;
             storm_following   <= storm_following_d;
+            corrupt_restore   <= corrupt_restore_d;
+            drop_restore      <= drop_restore_d;
+            storm_restore     <= storm_restore_d;
         end
     end
 
@@ -965,9 +995,11 @@ module script_engine #(
         storm_carry <= storm_carry_d;
     end
 
-    assign fault_corrupt      = frame_started ? corrupt_following : corrupt_same;
-    assign fault_drop         = frame_started ? drop_following : drop_same;
-    assign fault_storm        = frame_started ? storm_following : storm_same;
-    assign fault_storm_count  = frame_started ? storm_count[1] : storm_count[0];
+    // No frame starts in a restore cycle, so restored and frame_started
+    // are never set together
+    assign fault_corrupt      = restored ? corrupt_restore : frame_started ? corrupt_following : corrupt_same;
+    assign fault_drop         = restored ? drop_restore : frame_started ? drop_following : drop_same;
+    assign fault_storm        = restored ? storm_restore : frame_started ? storm_following : storm_same;
+    assign fault_storm_count  = restored ? storm_count[2] : frame_started ? storm_count[1] : storm_count[0];
 
 endmodule
