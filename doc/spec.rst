@@ -507,9 +507,10 @@ last of them carries tx_eop and tx_error (unless its eop word has already left
 with its own eop). A cut frame may still start in the cycle before the first
 replayed word, and then leaves as that one word, so the east port stays busy
 up to the replay. The generator then restores the checkpoint of section 4.4.
-New frames resume in the cycle after the last replayed word. After a replay
-of one word that cut the frame behind it, the restored frame follows one idle
-cycle later.
+New frames resume in the cycle after the last replayed word. The restored
+frame starts in the generator two cycles after the commit at the earliest, so
+its first word can leave east at cycle 13. After a replay of one word, whose
+word leaves at cycle 11, cycle 12 is therefore idle.
 
 The ACK timer counts core cycles while the window holds a frame and no replay
 runs. It restarts on every acknowledgement that moves oldest and at the end of

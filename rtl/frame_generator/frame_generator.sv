@@ -568,6 +568,15 @@ module frame_generator
         end
     end
 
+    // The engine's restore matches must be those of the restored frame
+    always_ff @(posedge clk) begin
+        if (!rst && restored) begin
+            assert (frame_index == restore_index)
+                else $error("frame_generator: restored frame index %0d, restore matches taken for %0d",
+                            frame_index, restore_index);
+        end
+    end
+
     //
     // Frames numbered below seq_fresh started before the last restore and
     // are started again after it. seq_fresh follows seq at all other times.

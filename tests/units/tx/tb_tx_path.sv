@@ -55,6 +55,8 @@ module tb_tx_path;
     logic         engine_stop = 1'b0;
     logic         gen_idle;
     logic [31:0]  next_frame_index;
+    logic [31:0]  restore_index;
+    logic         restored;
     logic         frame_start;
     logic         fault_corrupt;
     logic         fault_drop;
