@@ -510,7 +510,9 @@ up to the replay. The generator then restores the checkpoint of section 4.4.
 New frames resume in the cycle after the last replayed word. The restored
 frame starts in the generator two cycles after the commit at the earliest, so
 its first word can leave east at cycle 13. After a replay of one word, whose
-word leaves at cycle 11, cycle 12 is therefore idle.
+word leaves at cycle 11, cycle 12 is therefore idle. A frame of a class whose
+credit check is on waits one more cycle while its credit flag is loaded
+again, so after such a replay cycles 12 and 13 are idle.
 
 The ACK timer counts core cycles while the window holds a frame and no replay
 runs. It restarts on every acknowledgement that moves oldest and at the end of

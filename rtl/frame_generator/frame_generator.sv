@@ -456,7 +456,9 @@ module frame_generator
     assign start       = advance & ~replay_commit & start_ready;
     assign emit_word = advance & emit_active;
 
-    assign stat_credit_stall = advance & ~emit_active & can_start & ~credit_room;
+    // The cycle in which the credit flag reloads after a restore is no wait
+    // for credit, so it is left out of the stall count.
+    assign stat_credit_stall = advance & ~emit_active & can_start & ~credit_room & ~restored;
     assign frame_start       = start;
     assign next_frame_index  = frame_index;
 
