@@ -174,6 +174,10 @@ export HOLD_MARGIN_PS       = 5
 # placement estimate of the nets that a pass creates.
 export ECO_HOLD_MARGIN_PS   = 10
 export ECO_FULL_ROUTE_PCT   = 10
+# The repair on global-route parasitics fills the design to MAX_UTILIZATION,
+# and r32's setup repair after routing stopped there (RSZ-0025) before any
+# hold pass. The passes after routing get 4 points more.
+export ECO_MAX_UTILIZATION  = 64
 export HOLD_BUFFER_PCT      = 20
 
 # ------------------------------------------------------------------------------

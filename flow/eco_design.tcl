@@ -98,7 +98,7 @@ tee -file $timing_report -append {report_worst_paths core_clk slow 10}
 # The test inputs are under case analysis, which the repair skips, so it is
 # lifted for the repair only.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_utilization $::env(MAX_UTILIZATION)
+repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ------------------------------------------------------------------------------
@@ -109,8 +109,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # repair after global routing of r17 took 4,287 iterations in about an hour,
 # held near -96 ps from the 800th while the endpoints' total went from
 # -33.1 ns to -5.7 ns. This one is cut at 1,500 to bound the stage's time.
-repair_timing -verbose -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-  -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal -max_iterations 1500
+# A repair that reaches the utilization limit stops with RSZ-0025 and keeps
+# what it did, so that error alone lets the stage go on.
+if {[catch {repair_timing -verbose -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+      -max_utilization $::env(ECO_MAX_UTILIZATION) -skip_buffer_removal -max_iterations 1500} message]} {
+  if {![string match *RSZ-0025* $message]} {
+    error $message
+  }
+  puts "eco_design: setup repair stopped at the utilization limit"
+}
 
 legalize_repair $masters $pins repair_route $::env(STAGE_DIR)/5_3_eco_design_nets.txt
 write_db $::env(STAGE_DIR)/5_3_eco_design.odb

@@ -42,8 +42,13 @@ tee -file $timing_report -append {report_clock_slack slow min}
 set masters [cell_masters]
 set pins    [net_pins]
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+      -max_buffer_percent $::env(HOLD_BUFFER_PCT)} message]} {
+  if {![string match *RSZ-0025* $message]} {
+    error $message
+  }
+  puts "eco_hold: $cause pass stopped at the utilization limit"
+}
 
 # Buffers of this pass are named hold_CAUSE_route_N, after those of the
 # passes before routing.

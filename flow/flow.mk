@@ -195,7 +195,7 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha
 # Each stage lists the nets that it changed, and those are routed last.
 ECO_STAGES = 5_3_eco_design $(foreach cause,$(HOLD_CAUSES),5_3_eco_$(cause))
 ECO_LAST   = 5_3_eco_$(lastword $(HOLD_CAUSES))
-ECO_VARS   = $(DRT_VARS) ECO_HOLD_MARGIN_PS
+ECO_VARS   = $(DRT_VARS) ECO_HOLD_MARGIN_PS ECO_MAX_UTILIZATION
 ECO_INPUTS = flow/setup.tcl flow/reports.tcl flow/hold_causes.tcl flow/eco_cells.tcl flow/eco_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD_DIR)/5_3_extract.sha: $(BUILD_DIR)/5_2_route.odb FORCE
@@ -205,7 +205,7 @@ $(BUILD_DIR)/5_3_extract.odb: $(BUILD_DIR)/5_3_extract.sha
 	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_extract.log flow/eco_extract.tcl
 
 $(BUILD_DIR)/5_3_eco_design.sha: $(BUILD_DIR)/5_3_extract.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_3_extract.odb flow/setup.tcl flow/reports.tcl flow/eco_cells.tcl flow/eco_design.tcl $(FUNC_SDC),$(DRT_VARS))
+	$(call stamp,$(BUILD_DIR)/5_3_extract.odb flow/setup.tcl flow/reports.tcl flow/eco_cells.tcl flow/eco_design.tcl $(FUNC_SDC),$(DRT_VARS) ECO_MAX_UTILIZATION)
 
 $(BUILD_DIR)/5_3_eco_design.odb: $(BUILD_DIR)/5_3_eco_design.sha
 	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_eco_design.log flow/eco_design.tcl
