@@ -222,6 +222,7 @@ module frame_generator
     logic                          checkpoint_write;
     logic [2:0]                    checkpoint_write_index;
     logic                          restore_now;
+    logic [31:0]                   restore_index_following;
     logic                          regenerating;
     logic [11:0]                   seq_fresh;
     logic                          stop_clear;
@@ -558,15 +559,21 @@ module frame_generator
     // head checkpoint, and takes those in the cycle after a restore.
     // Checkpoints hold consecutive indices, so restore_index counts the
     // frames committed since the last restore or engine start.
+    // The next index is kept in a register of its own, as for frame_index,
+    // so that the late commit only selects and never enters the carry chain.
     always_ff @(posedge clk) begin
         if (rst) begin
-            restore_index <= 32'd0;
+            restore_index           <= 32'd0;
+            restore_index_following <= 32'd1;
         end else if (restore_now) begin
-            restore_index <= restore_index;
+            restore_index           <= restore_index;
+            restore_index_following <= restore_index_following;
         end else if (engine_start) begin
-            restore_index <= 32'd0;
+            restore_index           <= 32'd0;
+            restore_index_following <= 32'd1;
         end else if (frame_committed) begin
-            restore_index <= restore_index + 32'd1;
+            restore_index           <= restore_index_following;
+            restore_index_following <= restore_index + 32'd2;
         end
     end
 
