@@ -46,7 +46,9 @@ r28   b6a7bab    global route       -99.9       -20.41        -54.5  369       -
 r29   1e7d123    global route       -57.7       -0.86         -28.9  449       -     30,982         ``r29_setup_margin.rst``
 r30   1e7d123    global route       -150.9      -11.59        -28.8  259       -     -              ``r30_start_timing.rst``
 r31   41a340f    global route       0.0         0             -44.5  298       -     31,785         ``r30_start_timing.rst``
-r32   ad6d3c3    global route       -35.6       -0.049        -68.7  268       -     31,871         ``r30_start_timing.rst``
+r32   ad6d3c3    repairs after      -11.1       -0.011        +7.5   268       0     31,871         ``r32_route.rst``
+                 routing
+r33   1bb3dd2    placement          +20.8       0             -      -         -     31,137         ``r32_route.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -101,12 +103,17 @@ are those after global routing and its repair (hold at FF), with the
 overflow of the first route, and it was stopped as detailed routing began.
 r29 ran r28's netlist and floorplan (RTL of ``b6a7bab``) with the flow of
 ``1e7d123``, from global placement. Its figures are those after global
-routing and its repair. r30 ran the RTL and flow of ``1e7d123`` from synthesis. Its figures are
-those of the first global route, before the repair, during which it was
-stopped. r31 and r32 ran the RTL of their commits with the same flow from
-synthesis. The figures of r31 are those after global routing and its repair,
-with the overflow of the first route, and so are those of r32, whose
-detailed routing had not ended when this table was written.
+routing and its repair. r30 ran the RTL and flow of ``1e7d123`` from
+synthesis. Its figures are those of the first global route, before the
+repair, during which it was stopped. r31 and r32 ran the RTL of their
+commits with the same flow from synthesis. The figures of r31 are those
+after global routing and its repair, with the overflow of the first route.
+Those of r32 are those after the setup repair on its extracted routed
+parasitics, with hold at FF after the hold passes on the same parasitics
+(the repaired nets estimated from placement), the overflow of its first
+global route, the detailed router's count and the design area after global
+routing. r33 ran the RTL of ``1bb3dd2`` from synthesis, and its figures are
+those after placement, with ideal clocks.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.
