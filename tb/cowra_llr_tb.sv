@@ -1072,6 +1072,19 @@ module cowra_llr_tb;
     for (int leads = 1; leads <= 8; leads++)
       for (int odd = 0; odd < 2; odd++)
         ring_limit_cut(leads, odd, 0, $sformatf("cut at the ring limit after %0d frames", leads));
+
+    // Cut frame of a class with its credit check on
+    // The credit flag holds the restored frame for one cycle, so its ring
+    // room comes from the restored record and not from the restore. Every
+    // case above ends with two frames after its restore, so two leads put
+    // the cut frame in the eighth checkpoint.
+    set_register(REG_CREDIT_EN, 32'h04);
+    u_partner.credit_base[2] = 16'd1000;
+    u_partner.send_control(u_partner.expected, 1'b0);
+    wait_cycles(40);
+    for (int odd = 0; odd < 2; odd++)
+      ring_limit_cut(2, odd, 0, "cut at the ring limit with the credit check on", 2);
+    set_register(REG_CREDIT_EN, 32'h0);
     check_stats("ring_full");
     check_window("ring_full");
   endtask
@@ -1081,7 +1094,7 @@ module cowra_llr_tb;
   // the last replayed word at once (spec 4.4, 5.5, 6.2). The leads move the
   // cut frame through the generator pipeline, and odd sets the parity of
   // the oldest frame's unit, which starts on a unit boundary.
-  task automatic ring_limit_cut(int leads, int odd, bit whole_ring_ack, string what);
+  task automatic ring_limit_cut(int leads, int odd, bit whole_ring_ack, string what, int cut_class = 0);
     int start = ring_pointer();
     int pad = (16 - start % 16) % 16;
     int cut_index = leads + 3;
@@ -1095,7 +1108,7 @@ module cowra_llr_tb;
     add_send(1, 64 + pad, 0, 0);
     if (leads > 1) add_send(leads - 1, 64, 0, 0);
     add_send(3, 9216, 1, 0);
-    add_send(1, 5120, 0, 0);
+    add_send(1, 5120, 0, cut_class);
     add_send(1, 64, 1, 0);
     u_partner.acks_on = 0;
     start_engine();
