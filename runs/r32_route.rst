@@ -114,9 +114,21 @@ bits. The run was stopped, the next index was given a register of its own
 with the replay prefetch's rank into the context registers as the worst
 path.
 
+The repairs changed 8,857 nets, 6.8% of the signal nets, so only those
+were routed again. The route stopped after 12 minutes on a pin of a net
+that no repair had changed, as in r24:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_replay_ring.u_packer.staged_image\[193\]$_DFF_P_/SE does not have access point
+
+The flow's second try routes every signal net again from a new global
+route, about as long as the first detailed route and with its peak memory.
+It was stopped before it began, because r33 needs the machine's memory for
+its own detailed route.
+
 5. What did not run
 ===================
 
-The route of the nets that the repairs after routing changed, the final
-database, the hand-off views and ``signoff run`` had not run on r32 when
-this record was written.
+The second try of the route after the repairs, the final database, the
+hand-off views and ``signoff run`` did not run on r32.

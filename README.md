@@ -18,16 +18,16 @@ the upper power straps in brown.
 
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet. The run of each figure
-is listed in `runs/README.rst` with its commit. The bench, mutant, coverage
-and cell figures are those of the RTL of `ad6d3c3`. Every layout figure
-comes from a routed run of earlier RTL, because no run of this RTL has yet
-passed global routing (see Status).
+is listed in `runs/README.rst` with its commit. The bench, mutant and
+coverage figures are those of commit `560e475` (RTL of `1bb3dd2`), and the
+cell count is that of r33, which runs that RTL. The layout figures come
+from routed runs of earlier RTL (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core_clk, routed | 0 ps | -203.3 ps, -54.37 ns TNS, 880 endpoints (sign-off) | r18 |
+| Setup at SS, core_clk, routed | 0 ps | -203.3 ps, -54.37 ns TNS, 880 endpoints (sign-off, r18); r32: -153.0 ps (302) on its extracted routed parasitics, -11.1 ps (1) after the setup repair after routing (flow's timer) | r18, r32 |
 | Setup at TT and FF, core_clk, routed | 0 ps | -19.5 ps (23) at TT (sign-off), +67.7 ps at FF (flow's final report, met at sign-off) | r18 |
-| Hold at FF, func and shift, routed | 0 ps | -19.8 ps (22 endpoints) func, -41.5 ps (55) shift (sign-off) | r18 |
+| Hold at FF, func and shift, routed | 0 ps | -19.8 ps (22 endpoints) func, -41.5 ps (55) shift (sign-off, r18); r32: +7.5 ps func after the hold passes after routing, before the route of their nets (flow's timer) | r18, r32 |
 | Hold at SS and TT, routed | 0 ps | SS met func, -42.3 ps (32) shift; TT -2.0 ps (1) func, -41.5 ps (34) shift (sign-off) | r18 |
 | Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `doc/hold_buffers.rst` | r18 |
 | NAK at west to first replayed word east | at most 12, equal on every replay | 11 min, 11 max | bench, workload |
@@ -40,10 +40,10 @@ passed global routing (see Status).
 | SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 |
 | Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 |
 | Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20); the survivors and why none can be seen are in `tests/cases/README.rst`, section 4 | `signoff run --only lock,design,bench,coverage,mutants` at commit `ad6d3c3` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | the same run at commit `ad6d3c3` |
-| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24) | r18, r24 |
-| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 116,746 with TRIGGER_SLOTS = 8 (109,921 in r28, before the replay contexts of eight descriptors) | synthesis of r32 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20); the survivors and why none can be seen are in `tests/cases/README.rst`, section 4 | `signoff run --only lock,design,bench,coverage,mutants` at commit `560e475` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | the same run at commit `560e475` |
+| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32) | r18, r24, r32 |
+| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 119,393 with TRIGGER_SLOTS = 8 (116,746 in r32, 109,921 in r28) | synthesis of r33 |
 
 ## Status
 
@@ -51,45 +51,32 @@ The design is **not signed off**. The outline is fixed (section 13.1 of the
 specification) at a core of 328.212 x 162.000 um inside a 2.16 um margin, a
 die of 332.532 x 166.320 um (55,306.7 um2).
 
-The RTL at `ad6d3c3` mends the faults of the retry controller, frame
-generator, script engine and transmit arbiter listed in the run records and
-the review table, each with a bench case that failed before its mend
-(`tests/cases/README.rst`). It passes all 12 bench runs, coverage and the
-mutant check, and its synthesized netlist of r32 passes the 12 runs from three random
-starts and from all ones (`signoff run --only gatesim`, whose part on the
-final database has no database to run on). No database of this RTL has
-been routed in detail, so no layout figure in the table above is of this
-RTL.
+The RTL at `1bb3dd2` mends every fault of the retry controller, frame
+generator, script engine and transmit arbiter that the run records and the
+review table list, each with a bench case that fails on the RTL before its
+mend (`tests/cases/README.rst`). It passes all 12 bench runs, coverage and
+the mutant check. Two known weaknesses stay listed in section 2 of that
+file: runs of more than five NAK words with a bad FCS and e inside the
+window on one descriptor bank leave idle cycles inside a running replay,
+and a restored frame of a class whose credit check is on starts one cycle
+late, so a replay of one word that cut such a frame leaves two idle cycles
+(specification 5.5).
 
-Three runs on the way to this RTL went as far as global routing
-(`runs/r29_setup_margin.rst`, `runs/r30_start_timing.rst`):
+No database of this RTL has been routed yet. Its run, r33, passed placement
+at +20.8 ps of setup at SS and was in its tree stage when these figures
+were written. The synthesized netlist of r32 passed the 12 bench runs from
+three random starts and from all ones (`signoff run --only gatesim`, whose
+part on the final database had no database to run on).
 
-- r29 gave the placement and tree-stage setup repairs a margin of 50 ps,
-  on r28's netlist. After the repair on global-route parasitics, setup at
-  SS read -57.7 ps on 70 endpoints, against -99.9 ps on 643 without it.
-- r30 took the mends of the three NAK pipeline faults (review rows N1 to
-  N3) and the registered room checks of the frame start. Its tree stage
-  missed by 47.8 ps on the frame start's credit compare.
-- r31 added a registered credit check and a change of the descriptor read
-  address. Its setup at SS was +50.1 ps after the tree stage and +34.0 ps
-  after the hold passes, and -119.3 ps on 470 endpoints on its first global
-  route (r28: -201.7 ps on 1,238), led by the commit into the generator's
-  restore and the pause-storm count into the tx clock gate enables. The
-  repair on global-route parasitics then met setup at SS (0.0 ps), the first
-  run to do so at that stage, with hold at FF -44.5 ps on 97 endpoints
-  before the passes after routing. The descriptor address change was then
-  taken back, because twelve NAKs of the window's end in a row left 7 idle
-  cycles inside a replay with it. The RTL at `ad6d3c3` is therefore that of
-  r31 without it, and its own run (r32) read +24.1 ps of setup at SS after
-  its hold passes and -35.6 ps on 3 endpoints after the repair on
-  global-route parasitics, with hold at FF -68.7 ps on 104 endpoints left to
-  the passes after routing. Its detailed routing had not ended when these
-  figures were written.
-
-The path from the receive decoder's NAK hint into the descriptor address
-(4.6 ps at placement in r30, with ideal clocks) is the next RTL work, then
-a run through detailed routing to the whole sign-off that the current RTL
-still lacks.
+The latest routed run is r32, of the RTL of `ad6d3c3`
+(`runs/r32_route.rst`). Its detailed route ended with no violations. On its
+extracted parasitics, setup at SS read -153.0 ps on 302 endpoints, led by
+the east choice into the statistics, which r33's RTL registers. The repairs
+after routing first stopped at the utilization limit, then, with a limit of
+their own (64%), took setup to -11.1 ps on one endpoint and hold at FF to
++7.5 ps before their nets were routed. The route of those nets stopped on
+a pin without an access point (DRT-1231), and its second try, which routes
+every signal net again, was not run, so r32 has no final database.
 
 The last whole sign-off is that of run r18 (`runs/r18_eco_route.rst`). It
 failed on slack (setup at SS -203.3 ps, hold in shift mode -42.3 ps),
@@ -103,10 +90,10 @@ the router detours trunk branches through the band above the ring row
 `doc/hold_buffers.rst` is that of r18's final database, and the layout
 picture is that of r17.
 
-The cell count is 116,746 after synthesis in r32 (against a first estimate of
-about 50,000). The 512-bit generator pipeline, the ring packing and
+The cell count is 119,393 after synthesis in r33 (against a first estimate
+of about 50,000). The 512-bit generator pipeline, the ring packing and
 rotation, the statistics and the replay contexts of eight descriptors each
-take most of it (`runs/r01_first_synthesis.rst`, `runs/r30_start_timing.rst`).
+take most of it (`runs/r01_first_synthesis.rst`, `runs/r32_route.rst`).
 A frame that would start in the cycle before the first replayed word
 leaves as one word with `tx_eop` and `tx_error`, which spec 5.5 allows.
 
