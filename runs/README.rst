@@ -48,7 +48,7 @@ r30   1e7d123    global route       -150.9      -11.59        -28.8  259       -
 r31   41a340f    global route       0.0         0             -44.5  298       -     31,785         ``r30_start_timing.rst``
 r32   ad6d3c3    repairs after      -11.1       -0.011        +7.5   268       0     31,871         ``r32_route.rst``
                  routing
-r33   1bb3dd2    placement          +20.8       0             -      -         -     31,137         ``r32_route.rst``
+r33   1bb3dd2    hold passes        +49.9       0             +5.0   -         -     31,137         ``r32_route.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -113,7 +113,7 @@ parasitics, with hold at FF after the hold passes on the same parasitics
 (the repaired nets estimated from placement), the overflow of its first
 global route, the detailed router's count and the design area after global
 routing. r33 ran the RTL of ``1bb3dd2`` from synthesis, and its figures are
-those after placement, with ideal clocks.
+those after its hold passes, with the design area after placement.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

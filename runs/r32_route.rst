@@ -112,7 +112,10 @@ bits. The run was stopped, the next index was given a register of its own
 (``1bb3dd2``), and r33 was started again from synthesis. It then gave
 119,393 cells and +20.8 ps of setup at SS after placement (r32: +15.9 ps),
 with the replay prefetch's rank into the context registers as the worst
-path.
+path. The tree stage read -78.8 ps before its setup repair and +50.2 ps
+after it (the margin is 50 ps), and the hold passes added 937, 38, 11,
+1,714 and 1 cells (io, macro, cross, scan, local), leaving hold at FF at
++5.0 ps and setup at SS at +49.9 ps on placement estimates.
 
 The repairs changed 8,857 nets, 6.8% of the signal nets, so only those
 were routed again. The route stopped after 12 minutes on a pin of a net

@@ -62,11 +62,12 @@ and a restored frame of a class whose credit check is on starts one cycle
 late, so a replay of one word that cut such a frame leaves two idle cycles
 (specification 5.5).
 
-No database of this RTL has been routed yet. Its run, r33, passed placement
-at +20.8 ps of setup at SS and was in its tree stage when these figures
-were written. The synthesized netlist of r32 passed the 12 bench runs from
-three random starts and from all ones (`signoff run --only gatesim`, whose
-part on the final database had no database to run on).
+No database of this RTL has been routed yet. Its run, r33, read +20.8 ps of
+setup at SS after placement and +50.2 ps after the tree stage's repair, and
+was in global routing when these figures were written. Its synthesized
+netlist passes the 12 bench runs from three random starts and from all
+ones (`signoff run --only gatesim`, whose part on the final database had no
+database to run on).
 
 The latest routed run is r32, of the RTL of `ad6d3c3`
 (`runs/r32_route.rst`). Its detailed route ended with no violations. On its
