@@ -48,9 +48,17 @@ if {$::env(GRT_SETUP_REPAIR)} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_design.rpt
 
+  # r33's repair reached the utilization limit (RSZ-0025), an error that
+  # ended the stage and lost its global route. The repair keeps what it did
+  # up to the limit, and the repairs after routing have 4 points more.
   estimate_parasitics -global_routing
-  repair_timing -verbose -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal
+  if {[catch {repair_timing -verbose -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+        -max_utilization $::env(MAX_UTILIZATION) -skip_buffer_removal} message]} {
+    if {![string match *RSZ-0025* $message]} {
+      error $message
+    }
+    puts "global_route: setup repair stopped at the utilization limit"
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_repair.rpt

@@ -117,6 +117,23 @@ after it (the margin is 50 ps), and the hold passes added 937, 38, 11,
 1,714 and 1 cells (io, macro, cross, scan, local), leaving hold at FF at
 +5.0 ps and setup at SS at +49.9 ps on placement estimates.
 
+Its first global route overflowed by 305 (215 of it on M7, 76 on M6) and
+read -209.1 ps on 253 endpoints (-9.87 ns) at SS, against -141.7 ps on 375
+for r32. The statistics path is gone from the top of the list (-17.2 ps),
+and the ring packer's byte offset into its staged image and merge register
+now leads (101 endpoints):
+
+.. code-block:: text
+
+   -209.1  u_replay_ring.u_packer.byte_offset[3] -> u_replay_ring.u_packer.staged_image[255]
+   -155.3  u_replay_ring.u_packer.byte_offset[2] -> u_replay_ring.u_packer.merge[101]
+   -136.3  u_replay_ring -> u_tx_arbiter (5 endpoints)
+   -134.9  u_frame_generator -> u_frame_generator (17 endpoints)
+   -121.4  u_rx_decoder -> u_frame_generator (32 endpoints)
+
+Hold at FF read -24.3 ps on 48 endpoints before the passes after routing.
+R33_REPAIR
+
 The repairs changed 8,857 nets, 6.8% of the signal nets, so only those
 were routed again. The route stopped after 12 minutes on a pin of a net
 that no repair had changed, as in r24:
