@@ -132,7 +132,16 @@ now leads (101 endpoints):
    -121.4  u_rx_decoder -> u_frame_generator (32 endpoints)
 
 Hold at FF read -24.3 ps on 48 endpoints before the passes after routing.
-R33_REPAIR
+The setup repair that followed reached the 60% utilization limit and
+stopped with the same error as r32's first repair after routing:
+
+.. code-block:: text
+
+   Error: global_route.tcl, 59 RSZ-0025
+
+The error ended the stage, and make deleted its database, 55 minutes of
+global routing. The flow of ``7da6529`` lets that repair keep its changes
+at the limit and go on, and r33 was started again from its global route.
 
 The repairs changed 8,857 nets, 6.8% of the signal nets, so only those
 were routed again. The route stopped after 12 minutes on a pin of a net
@@ -151,4 +160,6 @@ its own detailed route.
 ===================
 
 The second try of the route after the repairs, the final database, the
-hand-off views and ``signoff run`` did not run on r32.
+hand-off views and ``signoff run`` did not run on r32. r33's second global
+route had begun when this record was written, and no stage of r33 after it
+has run.

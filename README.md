@@ -63,8 +63,12 @@ late, so a replay of one word that cut such a frame leaves two idle cycles
 (specification 5.5).
 
 No database of this RTL has been routed yet. Its run, r33, read +20.8 ps of
-setup at SS after placement and +50.2 ps after the tree stage's repair, and
-was in global routing when these figures were written. Its synthesized
+setup at SS after placement and +50.2 ps after the tree stage's repair.
+Its first global route read -209.1 ps on 253 endpoints, led by the ring
+packer's byte offset, and its setup repair stopped at the utilization limit
+with an error that ended the stage. The flow now lets that repair go on at
+the limit, and r33's global route was running again when these figures
+were written. Its synthesized
 netlist passes the 12 bench runs from three random starts and from all
 ones (`signoff run --only gatesim`, whose part on the final database had no
 database to run on).
