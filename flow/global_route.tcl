@@ -22,7 +22,9 @@ pin_access
 global_route -congestion_iterations $::env(ROUTING_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(STAGE_DIR)/5_1_congestion.rpt
 
-write_db $::env(STAGE_DIR)/5_1_grt.odb
+# The stage's own database is written last, so that a stage stopped during
+# its repair leaves no 5_1_grt.odb for make to take as done.
+write_db $::env(STAGE_DIR)/5_1_grt_unrepaired.odb
 
 estimate_parasitics -global_routing
 set timing_report $::env(STAGE_DIR)/5_1_grt_timing.txt
@@ -63,8 +65,8 @@ if {$::env(GRT_SETUP_REPAIR)} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_repair.rpt
   check_placement -verbose
-  write_db $::env(STAGE_DIR)/5_1_grt.odb
 }
+write_db $::env(STAGE_DIR)/5_1_grt.odb
 
 # ------------------------------------------------------------------------------
 # Reports
