@@ -174,6 +174,11 @@ export HOLD_MARGIN_PS       = 5
 # placement estimate of the nets that a pass creates.
 export ECO_HOLD_MARGIN_PS   = 10
 export ECO_FULL_ROUTE_PCT   = 10
+# The route after the repairs starts on a routed die, so its first
+# iteration holds as much as the first detailed route's second (42 GB), and
+# r32's second try was stopped for memory at 45 GB. jemalloc then returns
+# freed pages at once instead of after 10 s.
+export ECO_ROUTE_MALLOC_CONF = dirty_decay_ms:0,muzzy_decay_ms:0
 # The repair on global-route parasitics fills the design to MAX_UTILIZATION,
 # and r32's setup repair after routing stopped there (RSZ-0025) before any
 # hold pass. The passes after routing get 4 points more.

@@ -27,6 +27,39 @@ foreach stage $::env(ECO_STAGES) {
   close $file
 }
 
+# ------------------------------------------------------------------------------
+# Pins without access in earlier tries
+# ------------------------------------------------------------------------------
+# The router can stop on a pin that it finds no access to (DRT-1231) on a
+# net that no repair changed, whose old wire a new cell beside it now
+# blocks (r24, r32). Each later try also routes every net on the cells
+# named in the earlier tries' stops.
+set stopped_cells {}
+for {set try 0} {$try < $::env(ECO_ROUTE_TRY)} {incr try} {
+  set file [open $::env(STAGE_DIR)/logs/5_4_eco_route_$try.log]
+  set log [read $file]
+  close $file
+  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log] {
+    lappend stopped_cells $name
+  }
+}
+foreach name [lsort -unique $stopped_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error DRT 901 "no cell $name for the pin of an earlier stop"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  puts "routed again for the stop at $name: every net of the cell"
+}
+
 # In r24 the route of 27,116 changed nets stopped three times on DRT-1231,
 # each time at the scan enable pin of a net that no repair had changed and
 # whose wires were kept, and routing those nets again only moved the stop

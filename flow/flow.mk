@@ -221,16 +221,19 @@ endef
 $(foreach index,1 2 3 4 5,$(eval $(call eco_pass,$(word $(index),$(HOLD_CAUSES)),$(word $(index),$(ECO_STAGES)))))
 
 $(BUILD_DIR)/5_4_eco_route.sha: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
-	$(call stamp,$(BUILD_DIR)/$(ECO_LAST).odb flow/setup.tcl flow/eco_route.tcl,$(DRT_VARS) ECO_FULL_ROUTE_PCT)
+	$(call stamp,$(BUILD_DIR)/$(ECO_LAST).odb flow/setup.tcl flow/eco_route.tcl,$(DRT_VARS) ECO_FULL_ROUTE_PCT ECO_ROUTE_MALLOC_CONF)
 
 # The router can stop on a pin that it finds no access to (DRT-1231), on a
-# net that no repair changed. The second try then routes every signal net
-# again (flow/eco_route.tcl).
+# net that no repair changed. Each of the next two tries also routes the
+# nets of the cells named in those stops, and the last routes every signal
+# net again (flow/eco_route.tcl).
 $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_4_eco_route.sha
-	for all in 0 1 ; do \
-	  LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) ECO_INPUT=$(ECO_LAST) ECO_STAGES="$(ECO_STAGES)" ECO_ROUTE_ALL=$$all \
-	    STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_4_eco_route_$$all.log flow/eco_route.tcl && exit 0 ; \
-	  grep -q 'DRT-1231' $(BUILD_DIR)/logs/5_4_eco_route_$$all.log || exit 1 ; \
+	for try in 0 1 2 3 ; do \
+	  LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) MALLOC_CONF=$(ECO_ROUTE_MALLOC_CONF) \
+	    ECO_INPUT=$(ECO_LAST) ECO_STAGES="$(ECO_STAGES)" ECO_ROUTE_TRY=$$try \
+	    ECO_ROUTE_ALL=$$(( try == 3 )) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
+	    -log $(BUILD_DIR)/logs/5_4_eco_route_$$try.log flow/eco_route.tcl && exit 0 ; \
+	  grep -q 'DRT-1231' $(BUILD_DIR)/logs/5_4_eco_route_$$try.log || exit 1 ; \
 	done ; exit 1
 
 # ------------------------------------------------------------------------------
