@@ -48,7 +48,8 @@ r30   1e7d123    global route       -150.9      -11.59        -28.8  259       -
 r31   41a340f    global route       0.0         0             -44.5  298       -     31,785         ``r30_start_timing.rst``
 r32   ad6d3c3    repairs after      -11.1       -0.011        +7.5   268       0     31,871         ``r32_route.rst``
                  routing
-r33   1bb3dd2    hold passes        +49.9       0             +5.0   -         -     31,137         ``r32_route.rst``
+r33   1bb3dd2    repairs after      0.0         0             +10.0  305       0     32,089         ``r33_route.rst``
+                 routing
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -112,8 +113,8 @@ Those of r32 are those after the setup repair on its extracted routed
 parasitics, with hold at FF after the hold passes on the same parasitics
 (the repaired nets estimated from placement), the overflow of its first
 global route, the detailed router's count and the design area after global
-routing. r33 ran the RTL of ``1bb3dd2`` from synthesis, and its figures are
-those after its hold passes, with the design area after placement.
+routing. r33 ran the RTL of ``1bb3dd2`` from synthesis, and its figures
+are taken as r32's.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

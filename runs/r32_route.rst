@@ -160,6 +160,5 @@ its own detailed route.
 ===================
 
 The second try of the route after the repairs, the final database, the
-hand-off views and ``signoff run`` did not run on r32. r33's second global
-route had begun when this record was written, and no stage of r33 after it
-has run.
+hand-off views and ``signoff run`` did not run on r32. r33 goes on in
+``runs/r33_route.rst``.

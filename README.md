@@ -21,13 +21,14 @@ below. A dash means that no run has measured it yet. The run of each figure
 is listed in `runs/README.rst` with its commit. The bench, mutant and
 coverage figures are those of commit `560e475` (RTL of `1bb3dd2`), and the
 cell count is that of r33, which runs that RTL. The layout figures come
-from routed runs of earlier RTL (see Status).
+from r33 where it has measured them, and otherwise from routed runs of
+earlier RTL (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core_clk, routed | 0 ps | -203.3 ps, -54.37 ns TNS, 880 endpoints (sign-off, r18); r32: -153.0 ps (302) on its extracted routed parasitics, -11.1 ps (1) after the setup repair after routing (flow's timer) | r18, r32 |
+| Setup at SS, core_clk, routed | 0 ps | -203.3 ps, -54.37 ns TNS, 880 endpoints (sign-off, r18); r33: -155.5 ps (459) on its extracted routed parasitics, 0.0 ps after the setup repair after routing (flow's timer, changed nets estimated) | r18, r33 |
 | Setup at TT and FF, core_clk, routed | 0 ps | -19.5 ps (23) at TT (sign-off), +67.7 ps at FF (flow's final report, met at sign-off) | r18 |
-| Hold at FF, func and shift, routed | 0 ps | -19.8 ps (22 endpoints) func, -41.5 ps (55) shift (sign-off, r18); r32: +7.5 ps func after the hold passes after routing, before the route of their nets (flow's timer) | r18, r32 |
+| Hold at FF, func and shift, routed | 0 ps | -19.8 ps (22 endpoints) func, -41.5 ps (55) shift (sign-off, r18); r33: +10.0 ps func and shift after the hold passes after routing, before the route of their nets (flow's timer) | r18, r33 |
 | Hold at SS and TT, routed | 0 ps | SS met func, -42.3 ps (32) shift; TT -2.0 ps (1) func, -41.5 ps (34) shift (sign-off) | r18 |
 | Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `doc/hold_buffers.rst` | r18 |
 | NAK at west to first replayed word east | at most 12, equal on every replay | 11 min, 11 max | bench, workload |
@@ -42,7 +43,7 @@ from routed runs of earlier RTL (see Status).
 | Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20); the survivors and why none can be seen are in `tests/cases/README.rst`, section 4 | `signoff run --only lock,design,bench,coverage,mutants` at commit `560e475` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | the same run at commit `560e475` |
-| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32) | r18, r24, r32 |
+| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32, r33) | r18, r24, r32, r33 |
 | Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 119,393 with TRIGGER_SLOTS = 8 (116,746 in r32, 109,921 in r28) | synthesis of r33 |
 
 ## Status
@@ -62,26 +63,28 @@ and a restored frame of a class whose credit check is on starts one cycle
 late, so a replay of one word that cut such a frame leaves two idle cycles
 (specification 5.5).
 
-No database of this RTL has been routed yet. Its run, r33, read +20.8 ps of
-setup at SS after placement and +50.2 ps after the tree stage's repair.
-Its first global route read -209.1 ps on 253 endpoints, led by the ring
-packer's byte offset, and its setup repair stopped at the utilization limit
-with an error that ended the stage. The flow now lets that repair go on at
-the limit, and r33's global route was running again when these figures
-were written. Its synthesized
-netlist passes the 12 bench runs from three random starts and from all
-ones (`signoff run --only gatesim`, whose part on the final database had no
-database to run on).
+r33 runs this RTL (`runs/r32_route.rst` section 4, `runs/r33_route.rst`).
+Its global route read -23.7 ps of setup at SS on 37 endpoints after its
+repair, and its detailed route ended with no violations. On the extracted
+parasitics of the routed database, setup at SS read -155.5 ps on 459
+endpoints, led by the ring packer's byte offset into a bank write enable
+and its merge register. The repairs after routing took setup to 0.0 ps in
+their own session and hold at FF to +10.0 ps in both modes, with the
+changed nets estimated from placement. The hold passes, which read the
+routed SPEF, give the nets that the slew repair split their old wire and
+read -128.6 ps, so only the extraction of the final database decides
+setup. The route of the 7,922 changed nets was running when these figures
+were written, and r33 has no final database or sign-off yet. Its
+synthesized netlist passes the 12 bench runs from three random starts and
+from all ones (`signoff run --only gatesim`, whose part on the final
+database had no database to run on).
 
-The latest routed run is r32, of the RTL of `ad6d3c3`
-(`runs/r32_route.rst`). Its detailed route ended with no violations. On its
-extracted parasitics, setup at SS read -153.0 ps on 302 endpoints, led by
-the east choice into the statistics, which r33's RTL registers. The repairs
-after routing first stopped at the utilization limit, then, with a limit of
-their own (64%), took setup to -11.1 ps on one endpoint and hold at FF to
-+7.5 ps before their nets were routed. The route of those nets stopped on
-a pin without an access point (DRT-1231), and its second try, which routes
-every signal net again, was not run, so r32 has no final database.
+The run before it, r32 of the RTL of `ad6d3c3` (`runs/r32_route.rst`), has
+no final database either. The route of its changed nets stopped on a pin
+without an access point (DRT-1231). The flow now routes, in up to two more
+tries, every net of the cells named in such stops before it falls back to
+routing every signal net. On r32's database that try passed the point of
+the stop, and was then stopped for memory.
 
 The last whole sign-off is that of run r18 (`runs/r18_eco_route.rst`). It
 failed on slack (setup at SS -203.3 ps, hold in shift mode -42.3 ps),
@@ -116,7 +119,7 @@ a closing `N passed, N failed`.
 | `make synth`, `make floorplan`, `make place` | Flow stages to placement, each saved under `build/cowra_llr/` and redone when its inputs' content changes |
 | `make cts` | Clock trees, setup repair, and hold repair in five passes by cause |
 | `make route` | Global routing with setup repair, and detailed routing |
-| `make eco` | Slew, load and setup repair, then hold repair in five passes by cause, on the routed database's extracted parasitics, and routing of the changed nets, or of every signal net when more than 10% of them changed |
+| `make eco` | Slew, load and setup repair, then hold repair in five passes by cause, on the routed database's extracted parasitics, and routing of the changed nets, or of every signal net when more than 10% of them changed; a stop on a pin without access (DRT-1231) gives two tries that also route every net of the named cells, then one of every signal net |
 | `make final` | Fill, final database, netlist, SPEF and GDS |
 | `make views` | Hand-off Liberty (one corner a session), LEF, SPEF, netlist, SDC and GDS under `build/cowra_llr/views/` |
 | `make signoff` | Rebuilds every result, runs the full `signoff run`, the project's own checks and the read of the views; fails unless all pass |
