@@ -145,10 +145,50 @@ in r32 (section 3 of ``runs/r32_route.rst``): the routed SPEF gives each
 net that the slew repair split its old wire whole. The extraction of the
 final database decides setup.
 
-5. What did not run
+5. Route of the changed nets
+============================
+
+The repairs changed 7,922 nets (5.8% of the signal nets), so only those
+were routed again, with the flow of ``e618592``. Each try spends 8 minutes
+on pin access and 8 on the global route before its detailed route. Both
+tries stopped on a pin without an access point, each time at the scan
+enable pin of a flip-flop whose net no repair had changed:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_frame_generator.g4\[48\]$_SDFFE_PP0P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_replay_ring.u_packer.staged_image\[156\]$_DFF_P_/SE does not have access point
+
+The first stopped between 10% and 20% of the first iteration, with the
+process at 45 GB. The second also
+routed every net of ``u_frame_generator.g4[48]``, passed that point and
+stopped at 90%, with 22,980 violations open. The table below gives both.
+
+==== ============ ======================== ================ ==========
+Try  Nets         Stop                     Share of iter. 0 Memory
+==== ============ ======================== ================ ==========
+0    7,922        g4[48] SE                10 to 20%        45 GB (2)
+1    7,926        staged_image[156] SE     90%              32 GB (1)
+==== ============ ======================== ================ ==========
+
+(1) At the last progress line before the stop.
+
+(2) Resident size read by ``ps`` just before the stop.
+
+Every stop seen so far, in r24, r32 and r33, lies on a scan enable pin.
+The scan pass after routing puts most of its 3,245 buffers on scan
+inputs, so new cells stand beside many flip-flops. One reading is that
+the router, clearing violations there, rips up a kept scan enable wire and
+then finds no access to its pin. That cause has not been tested, and
+whether new cells stand beside the three named flip-flops was not looked
+up. The next step is to route
+again, from the first try on, every scan enable net with a flip-flop beside
+a new cell.
+
+6. What did not run
 ===================
 
-The route of the 7,922 changed nets (5.8% of the signal nets) began with
-the flow of ``e618592`` and had not ended when this record was written.
-The final database, the hand-off views, the project's own checks of the
-final design and ``signoff run`` have not run on r33.
+The third try had begun when this record was written and would have
+stopped with the session. The final database, the hand-off views, the
+project's own checks of the final design and ``signoff run`` have not run
+on r33.
