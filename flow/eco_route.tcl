@@ -60,6 +60,39 @@ foreach name [lsort -unique $stopped_cells] {
   puts "routed again for the stop at $name: every net of the cell"
 }
 
+# Every stop seen lay on the scan enable pin of a flip-flop. The scan enable
+# nets of the cells beside each new cell are routed again from the start.
+set row_height 270
+set bin_width  2000
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[$box yMin] [expr {[$box xMin] / $bin_width}]" $inst
+}
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match hold_*_route_* [$inst getName]] && ![string match repair_route_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    for {set x [expr {[$box xMin] / $bin_width - 1}]} {$x <= [$box xMax] / $bin_width + 1} {incr x} {
+      if {![dict exists $bins "$y $x"]} {
+        continue
+      }
+      foreach neighbour [dict get $bins "$y $x"] {
+        set iterm [$neighbour findITerm SE]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        dict set enable_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+}
+puts "scan enable nets beside new cells: [dict size $enable_nets]"
+set nets [dict merge $nets $enable_nets]
+
 # In r24 the route of 27,116 changed nets stopped three times on DRT-1231,
 # each time at the scan enable pin of a net that no repair had changed and
 # whose wires were kept, and routing those nets again only moved the stop
