@@ -181,14 +181,16 @@ inputs, so new cells stand beside many flip-flops. One reading is that
 the router, clearing violations there, rips up a kept scan enable wire and
 then finds no access to its pin. That cause has not been tested, and
 whether new cells stand beside the three named flip-flops was not looked
-up. The next step is to route
-again, from the first try on, every scan enable net with a flip-flop beside
-a new cell.
+up. The flow of ``7938fe6`` therefore routes
+again, from the first try on, the scan enable net of every cell in the row
+of a new cell or the rows beside it, up to 4 um to either side. On r33 that adds 921 nets
+(8,849 in all, 6.5% of the signal nets).
 
 6. What did not run
 ===================
 
-The third try had begun when this record was written and would have
-stopped with the session. The final database, the hand-off views, the
+The third try, the first with those scan enable nets, had begun its
+detailed route when this record was written, so whether it avoids the
+stops is not known. The final database, the hand-off views, the
 project's own checks of the final design and ``signoff run`` have not run
 on r33.
