@@ -189,8 +189,9 @@ of a new cell or the rows beside it, up to 4 um to either side. On r33 that adds
 6. What did not run
 ===================
 
-The third try, the first with those scan enable nets, had begun its
-detailed route when this record was written, so whether it avoids the
-stops is not known. The final database, the hand-off views, the
+The third try, the first with those scan enable nets, ended its first
+iteration with no stop and 39,369 violations, at a peak of 45.5 GB on its
+progress lines. Its later iterations were running when this record was
+written, and they end with the session, so the stage has to run again. The final database, the hand-off views, the
 project's own checks of the final design and ``signoff run`` have not run
 on r33.

@@ -75,7 +75,10 @@ routed SPEF, give the nets that the slew repair split their old wire and
 read -128.6 ps, so only the extraction of the final database decides
 setup. The route of the 7,922 changed nets stopped twice on a
 scan enable pin without an access point (DRT-1231), the second time 90%
-into its first iteration, so r33 has no final database or sign-off yet. Its
+into its first iteration. A third try, which also routes the scan
+enable nets of the cells beside new cells, passed its first iteration
+with no stop, but its later iterations had not run when these figures
+were written, so r33 has no final database or sign-off yet. Its
 synthesized netlist passes the 12 bench runs from three random starts and
 from all ones (`signoff run --only gatesim`, whose part on the final
 database had no database to run on).
