@@ -65,6 +65,7 @@ module cowra_llr #(
     logic         nak_hint_flag;
     logic         nak_early_valid;
     logic [11:0]  nak_early_seq;
+    logic         nak_fcs_good;
     logic         ctl_valid;
     logic [11:0]  ctl_expect;
     logic         ctl_nak;
@@ -302,6 +303,7 @@ module cowra_llr #(
         .nak_hint_flag  (nak_hint_flag),
         .nak_early_valid (nak_early_valid),
         .nak_early_seq  (nak_early_seq),
+        .nak_fcs_good   (nak_fcs_good),
         .ctl_valid      (ctl_valid),
         .ctl_expect     (ctl_expect),
         .ctl_nak        (ctl_nak),
@@ -448,6 +450,7 @@ module cowra_llr #(
         .nak_hint_flag       (nak_hint_flag),
         .nak_early_valid     (nak_early_valid),
         .nak_early_seq       (nak_early_seq),
+        .nak_fcs_good        (nak_fcs_good),
         .ctl_valid           (ctl_valid),
         .ctl_expect          (ctl_expect),
         .ctl_nak             (ctl_nak),

@@ -366,6 +366,10 @@ module frame_generator
     logic [7:0]  pending_held;
     logic [7:0]  pending_loaded;
     logic [7:0]  started_loaded;
+    logic [2:0]  restore_class;
+    logic [15:0] available_restore;
+    logic [7:0]  pending_restore;
+    logic        credit_fits_restore;
     logic        credit_gated;
     logic        credit_room;
     logic        can_start;
@@ -424,7 +428,13 @@ module frame_generator
     assign credit_fits_loaded = credit_covers(available_loaded, record_next.units, pending_loaded, started_loaded);
 
     // The returned totals can fall, so the credit flag of a restored frame
-    // is cleared and loaded again in the cycle after the restore.
+    // is loaded at the restore from its checkpoint, as for any other record.
+    // No frame starts in that cycle.
+    assign restore_class       = checkpoint_restore.frame.class_id;
+    assign available_restore   = credit_available[16*restore_class +: 16];
+    assign pending_restore     = (charge_valid && charge_class_hot[restore_class]) ? charge_units : 8'd0;
+    assign credit_fits_restore = credit_covers(available_restore, checkpoint_restore.frame.units, pending_restore, 8'd0);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             window_room <= 1'b0;
@@ -433,7 +443,7 @@ module frame_generator
         end else if (restore_now) begin
             window_room <= 1'b1;
             ring_room   <= 1'b1;
-            credit_fits <= 1'b0;
+            credit_fits <= credit_fits_restore;
         end else begin
             window_room <= start ? window_room_following : window_room_held;
             ring_room   <= record_produce ? ring_room_loaded : ring_room_held;
@@ -457,9 +467,7 @@ module frame_generator
     assign start       = advance & ~replay_commit & start_ready;
     assign emit_word = advance & emit_active;
 
-    // The cycle in which the credit flag reloads after a restore is no wait
-    // for credit, so it is left out of the stall count.
-    assign stat_credit_stall = advance & ~emit_active & can_start & ~credit_room & ~restored;
+    assign stat_credit_stall = advance & ~emit_active & can_start & ~credit_room;
     assign frame_start       = start;
     assign next_frame_index  = frame_index;
 

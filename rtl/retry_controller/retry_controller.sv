@@ -12,6 +12,7 @@ module retry_controller (
     input  logic         nak_hint_flag,
     input  logic         nak_early_valid,
     input  logic [11:0]  nak_early_seq,
+    input  logic         nak_fcs_good,
     input  logic         ctl_valid,
     input  logic [11:0]  ctl_expect,
     input  logic         ctl_nak,
@@ -206,11 +207,11 @@ module retry_controller (
     assign hint_window_now = hint_window[{ack_applied, entered}];
     assign hint_open_now   = hint_open[entered];
 
-    // Only a NAK inside the window, or a timeout, takes a shadow. Other
-    // control frames read the descriptor of e for the free pointer, after
-    // the replay prefetch.
+    // Only a NAK with a good FCS and e inside the window, or a timeout, takes
+    // a shadow. Other control frames read the descriptor of e for the free
+    // pointer, after the replay prefetch.
     assign timeout_inject = timeout_fire & ~nak_hint_valid & ~shadow_busy & ~running;
-    assign hint_read      = (hint_clean & hint_window_now) | timeout_inject;
+    assign hint_read      = (hint_clean & nak_fcs_good & hint_window_now) | timeout_inject;
     assign probe_read     = nak_hint_valid & ~nak_hint_flag & hint_open_now;
 
     always_ff @(posedge clk) begin

@@ -18,6 +18,7 @@ module rx_decoder (
   output logic         nak_hint_flag,
   output logic         nak_early_valid,
   output logic [11:0]  nak_early_seq,
+  output logic         nak_fcs_good,
 
   output logic         ctl_valid,
   output logic [11:0]  ctl_expect,
@@ -180,7 +181,8 @@ module rx_decoder (
 
   // The same NAK one cycle earlier, from the input register, so that the
   // retry controller can judge e against its window before the read.
-  // A word with a PCS error or empty lanes is already known to be bad.
+  // A word with a PCS error or empty lanes is already known to be bad, and
+  // the FCS of the word follows at cycle 2 as nak_fcs_good.
   assign nak_early_valid = in_valid && in_sop && in_eop && word_control && in_data[120]
                         && !in_error && (in_empty == 6'd0);
   assign nak_early_seq   = word_field[11:0];
@@ -191,14 +193,15 @@ module rx_decoder (
   logic fcs_good;
 
   rx_fcs_check u_fcs_check (
-    .clk        (clk),
-    .rst        (rst),
-    .word_valid (word_take),
-    .word_sop   (in_sop),
-    .word_eop   (in_eop),
-    .word_empty (in_empty),
-    .word_data  (in_data),
-    .fcs_good   (fcs_good)
+    .clk         (clk),
+    .rst         (rst),
+    .word_valid  (word_take),
+    .word_sop    (in_sop),
+    .word_eop    (in_eop),
+    .word_empty  (in_empty),
+    .word_data   (in_data),
+    .single_good (nak_fcs_good),
+    .fcs_good    (fcs_good)
   );
 
   // ===========================================================================

@@ -12,6 +12,7 @@ module rx_fcs_check
   input  logic         word_eop,
   input  logic [5:0]   word_empty,
   input  logic [511:0] word_data,
+  output logic         single_good,
   output logic         fcs_good
 );
 
@@ -45,6 +46,10 @@ module rx_fcs_check
 
   localparam residue_table_t RESIDUE_TABLE = residue_table();
 
+  // A one-word frame with no empty lanes starts from the initial register,
+  // so its slices alone must give RESIDUE after that register is advanced.
+  localparam logic [31:0] SINGLE_SYNDROME = RESIDUE ^ crc32_apply_state(ADVANCE_MATRIX, CRC_INITIAL);
+
   // ===========================================================================
   // Stage 1: lane mask and slice parities
   // ===========================================================================
@@ -52,6 +57,7 @@ module rx_fcs_check
   logic [511:0]            masked_data;
   logic [CHUNKS-1:0][31:0] slice_value;
   logic [CHUNKS-1:0][31:0] slice_crc;
+  logic [31:0]             single_syndrome;
   logic                    stage1_valid;
   logic                    stage1_sop;
   logic [5:0]              stage1_empty;
@@ -73,11 +79,23 @@ module rx_fcs_check
     end
   end
 
+  // Whole-word check, valid for a word with sop, eop and no empty lanes.
+  // It is ready at cycle 2, three cycles ahead of fcs_good, so that a NAK
+  // word with a bad FCS makes no descriptor read.
+  always_comb begin
+    single_syndrome = '0;
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      single_syndrome = single_syndrome ^ slice_value[chunk];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
+      single_good  <= 1'b0;
     end else begin
       stage1_valid <= word_valid;
+      single_good  <= single_syndrome == SINGLE_SYNDROME;
     end
     stage1_sop   <= word_sop;
     stage1_empty <= word_empty;
@@ -115,6 +133,28 @@ module rx_fcs_check
   // ===========================================================================
   always_ff @(posedge clk) begin
     fcs_good <= running_crc == RESIDUE_TABLE[stage2_empty];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Whole-word check against the full check
+  // ---------------------------------------------------------------------------
+  logic [2:0] single_word_line;
+  logic [1:0] single_good_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      single_word_line <= '0;
+    end else begin
+      single_word_line <= {single_word_line[1:0], word_valid && word_sop && word_eop && (word_empty == 6'd0)};
+    end
+    single_good_line <= {single_good_line[0], single_good};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && single_word_line[2]) begin
+      assert (single_good_line[1] == fcs_good)
+        else $error("rx_fcs_check: whole-word check differs from the full check");
+    end
   end
 
 endmodule

@@ -22,6 +22,7 @@ module tb_rx_decoder;
   logic         nak_hint_flag;
   logic         nak_early_valid;
   logic [11:0]  nak_early_seq;
+  logic         nak_fcs_good;
   logic         ctl_valid;
   logic [11:0]  ctl_expect;
   logic         ctl_nak;
@@ -632,6 +633,8 @@ module tb_rx_decoder;
     if (early_last_valid && !rst) begin
       check("nak_hint_valid after nak_early_valid", 256'(hint && nak_hint_flag), 256'(1), cycle);
       check("nak_hint_seq after nak_early_valid", 256'(nak_hint_seq), 256'(early_last_seq), cycle);
+      check("nak_fcs_good after nak_early_valid", 256'(nak_fcs_good),
+            256'(results.exists(cycle + 3) && results[cycle + 3].control_good), cycle);
     end else if (hint && results.exists(cycle + 3) && results[cycle + 3].control_good && results[cycle + 3].nak) begin
       check("nak_early_valid ahead of a good NAK", 256'(0), 256'(1), cycle);
     end

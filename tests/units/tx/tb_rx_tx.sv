@@ -33,6 +33,7 @@ module tb_rx_tx;
     logic         nak_hint_flag;
     logic         nak_early_valid;
     logic [11:0]  nak_early_seq;
+    logic         nak_fcs_good;
     logic         ctl_valid;
     logic [11:0]  ctl_expect;
     logic         ctl_nak;
@@ -87,6 +88,7 @@ module tb_rx_tx;
         .nak_hint_flag  (nak_hint_flag),
         .nak_early_valid (nak_early_valid),
         .nak_early_seq  (nak_early_seq),
+        .nak_fcs_good   (nak_fcs_good),
         .ctl_valid      (ctl_valid),
         .ctl_expect     (ctl_expect),
         .ctl_nak        (ctl_nak),
@@ -110,6 +112,7 @@ module tb_rx_tx;
         .nak_hint_flag     (nak_hint_flag),
         .nak_early_valid   (nak_early_valid),
         .nak_early_seq     (nak_early_seq),
+        .nak_fcs_good      (nak_fcs_good),
         .ctl_valid         (ctl_valid),
         .ctl_expect        (ctl_expect),
         .ctl_nak           (ctl_nak),

@@ -26,6 +26,7 @@ module tb_tx_path;
     logic         nak_hint_flag = 1'b0;
     logic         nak_early_valid = 1'b0;
     logic [11:0]  nak_early_seq = '0;
+    logic         nak_fcs_good  = 1'b0;
     logic         ctl_valid = 1'b0;
     logic [11:0]  ctl_expect = '0;
     logic         ctl_nak = 1'b0;
@@ -237,6 +238,7 @@ module tb_tx_path;
     always @(negedge clk) begin
         nak_hint_valid  = 1'b0;
         nak_early_valid = 1'b0;
+        nak_fcs_good    = 1'b0;
         ctl_valid       = 1'b0;
         foreach (controls[i]) begin
             if (controls[i].eop_cycle + 1 == cycle) begin
@@ -247,6 +249,7 @@ module tb_tx_path;
                 nak_hint_valid = 1'b1;
                 nak_hint_seq   = 12'(controls[i].expected_value);
                 nak_hint_flag  = controls[i].nak;
+                nak_fcs_good   = 1'b1;
             end
             if (controls[i].eop_cycle + 5 == cycle) begin
                 ctl_valid  = 1'b1;
