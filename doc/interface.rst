@@ -171,12 +171,11 @@ correct and a test must accept both.
 |                                                       | own eop                                     |
 +-------------------------------------------------------+---------------------------------------------+
 | Control frames with the NAK flag that start no        | A replay of 64-byte frames goes on at one   |
-| replay, one per cycle during a replay                 | word per cycle when e lies outside the      |
-|                                                       | window or the word has a PCS error. With a  |
-|                                                       | bad FCS and e inside the window, five in a  |
-|                                                       | row cost no cycle and a run of n costs up   |
-|                                                       | to n - 5 idle cycles (section 8.1 of the    |
-|                                                       | specification)                              |
+| replay, one per cycle during a replay                 | word per cycle, for runs of any length,     |
+|                                                       | when e lies outside the window or the words |
+|                                                       | carry a PCS error or a bad FCS, with e      |
+|                                                       | inside or outside the window (section 8.1   |
+|                                                       | of the specification)                       |
 +-------------------------------------------------------+---------------------------------------------+
 | ACK timeout during a replay                           | Cannot happen: the timer is held during a   |
 |                                                       | replay                                      |

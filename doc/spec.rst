@@ -342,7 +342,11 @@ the frames of the class that started in that cycle and the cycle before, which
 the available credit does not yet hold. A frame that waits for room or credit
 therefore starts at the earliest in the cycle after the one in which those
 show the room or the units, and a returned total that falls is applied one
-cycle late. A change of ``CREDIT_ENABLE`` applies at once.
+cycle late. A change of ``CREDIT_ENABLE`` applies at once. At a restore
+(section 4.4) the credit register is loaded from the class and units of the
+restored frame's checkpoint, against the available credit and a charge still
+in flight, and the window and ring registers are set, because that frame had
+room when it first started.
 
 The generator keeps two template registers, A and B. A frame uses the
 register that holds its template. A template that neither holds is loaded
@@ -442,8 +446,9 @@ A good CONTROL frame with expected sequence number e is handled as follows.
 A frame that entered the window after the NAK's descriptor read is still
 replayed if the replay reaches it, but it cannot be the NAK's own frame, so a
 descriptor row is never read before its write. A NAK whose e lies outside the
-window at cycle 2, or whose word carries a PCS error or is shorter than 64
-bytes, reads no descriptor of e and takes no read cycle from a running replay.
+window at cycle 2, or whose word carries a PCS error, is shorter than 64 bytes
+or has a bad FCS, reads no descriptor of e and takes no read cycle from a
+running replay.
 
 Acknowledged frames are freed in the background. The controller reads the
 descriptor of each freed frame in a cycle when neither a NAK read nor a
@@ -507,12 +512,9 @@ last of them carries tx_eop and tx_error (unless its eop word has already left
 with its own eop). A cut frame may still start in the cycle before the first
 replayed word, and then leaves as that one word, so the east port stays busy
 up to the replay. The generator then restores the checkpoint of section 4.4.
-New frames resume in the cycle after the last replayed word. The restored
-frame starts in the generator two cycles after the commit at the earliest, so
-its first word can leave east at cycle 13. After a replay of one word, whose
-word leaves at cycle 11, cycle 12 is therefore idle. A frame of a class whose
-credit check is on waits one more cycle while its credit flag is loaded
-again, so after such a replay cycles 12 and 13 are idle.
+New frames resume in the cycle after the last replayed word, or at cycle 13
+if that is later, because the restored frame starts in the generator two
+cycles after the commit at the earliest.
 
 The ACK timer counts core cycles while the window holds a frame and no replay
 runs. It restarts on every acknowledgement that moves oldest and at the end of
@@ -647,8 +649,9 @@ limit of 12. The stages are listed below.
 Cycle  Stage
 ====== ====================================================================================
 1      Input register. e judged against each window that cycle 2 can hold
-2      FCS stage 1. Opcode, NAK flag and expected sequence decoded, descriptor read
-       issued (reads win over buffered writes), oldest and next recorded with it
+2      FCS stage 1, with the whole-word FCS check of a 64-byte frame. Opcode, NAK flag
+       and expected sequence decoded, descriptor read issued (reads win over
+       buffered writes), oldest and next recorded with it
 3, 4   FCS stages 2 and 3
 5      FCS and window check, replay commit, ring unit addresses from the offset
 6      Bank input registers of the read window and the packer. Read enables and rows at
@@ -674,21 +677,26 @@ bank is free, and holds up to eight descriptors ahead of its words. Each
 descriptor bank has a four-entry write buffer with read bypass, so a write waits
 for a free cycle and is never lost.
 
-The NAK flag is taken at cycle 2 ahead of the FCS check. The window test of
-cycle 2 is made at cycle 1 for oldest as it stands or as the ACK of that cycle
-sets it, and for next as it stands or one frame on, and the moves registered at
-cycle 1 pick the result. A control frame with the flag set, e inside the window
-and no PCS error takes a replay context of its own for its descriptor read, and
-four contexts hold the running replay and a NAK at each of cycles 3 to 5. NAKs
-on consecutive cycles therefore each reach cycle 11 with their own first word.
-A NAK that will commit needs a prefetch read in each of cycles 3 to 5 to replay
+The NAK flag is taken at cycle 2, ahead of the full FCS check. The FCS of a
+64-byte frame (one word with no empty lanes) is also checked at cycle 2, from
+the slice parities of FCS stage 1, and the full check still decides the frame
+at cycle 5. The two checks must agree on every 64-byte frame. The window test
+of cycle 2 is made at cycle 1 for oldest as it stands or as the ACK of that
+cycle sets it, and for next as it stands or one frame on, and the moves
+registered at cycle 1 pick the result. A 64-byte control frame with the flag
+set, no PCS error, a good FCS by the check of cycle 2 and e inside the window
+takes a replay context of its own for its descriptor read, and four contexts
+hold the running replay and a NAK at each of cycles 3 to 5. NAKs on
+consecutive cycles therefore each reach cycle 11 with their own first word. A
+NAK that will commit needs a prefetch read in each of cycles 3 to 5 to replay
 without an idle cycle. Each bank takes one read per cycle, in the order of the
 table below.
 
 ==== ============================== ===========================================================
 Rank Read                           Rule
 ==== ============================== ===========================================================
-1    Descriptor of e                Cycle 2 of a control frame with the NAK flag set and e
+1    Descriptor of e                Cycle 2 of a 64-byte control frame with the NAK flag set,
+                                    no PCS error, a good FCS by the check of cycle 2 and e
                                     inside the window, or of an ACK timeout
 2    Running replay, first read     Unless six or more of its descriptors are held or in
                                     flight, or it restarted in the last cycle while the NAK at
@@ -703,15 +711,9 @@ Rank Read                           Rule
 Below six descriptors, a read of rank 1 therefore takes the running replay's
 bank for at most one cycle. The replay reads its descriptors in order, so a run
 of rank 1 reads on one bank, one per cycle, holds its prefetch until the run
-ends. A control frame with a bad FCS and e inside the window is known bad only
-at cycle 5, after its read, so such frames make rank 1 reads. Up to five of
-them in a row cost a replay of 64-byte frames no cycle. A longer run of n such
-frames on one bank costs the replay up to n - 5 idle cycles, depending on the
-phase of its prefetch (six cost up to one, seven up to two, fourteen up to
-nine). The bench shows these figures 30 cycles into a replay of 120 frames.
-Such frames mixed one to one with frames that make no rank 1 read cost nothing
-in runs of up to fourteen. A control frame without the flag, with e outside
-the window or with a PCS error never leaves an idle cycle inside a replay.
+ends. A control frame without the flag, with e outside the window, with a PCS
+error or with a bad FCS makes no rank 1 read, so runs of such frames of any
+length never leave an idle cycle inside a replay.
 
 8.2 Received frame end to link control word
 -------------------------------------------
@@ -1030,8 +1032,35 @@ its buffers hold_CAUSE_N, and the hold-buffer table is read from those names
 in the routed design. The same passes run again on the routed database, on
 its extracted parasitics, and name their buffers hold_CAUSE_route_N. Ahead of
 them, slew, load and setup are repaired there too, with new cells named
-repair_route_N and no buffer removed. Only the nets that these repairs changed
-are routed again, unless they are more than 10% of the signal nets
-(``ECO_FULL_ROUTE_PCT``) or the router stops on a pin that it finds no access
-to (DRT-1231). Every signal net is then routed again.
+repair_route_N and no buffer removed.
+
+The repaired database is then routed again in up to four tries
+(``flow/eco_route.tcl``), and the database of the try that completes is the
+one that the final stage takes. Each try starts from the database of the last
+hold pass, removes the wires of the nets it chooses, routes the whole design
+globally again so that every net gets a guide that counts the others, and
+routes the chosen nets in detail. A try is made only when the one before it
+stopped on a pin without an access point (DRT-1231). Any other failure, or a
+stop in the last try, ends the flow with an error. The nets of each try are
+given below, with the try number as in its log ``logs/5_4_eco_route_N.log``.
+
+===== ==========================================================================
+Try   Nets routed again
+===== ==========================================================================
+0     Every net that the repairs after routing changed, and the scan enable
+      nets of the cells near each new cell
+1, 2  As try 0, and every signal net of the cells named in the DRT-1231 stops
+      of the earlier tries
+3     Every signal net
+===== ==========================================================================
+
+A cell is near a new cell (hold_CAUSE_route_N or repair_route_N) when it lies
+in the same row or the row above or below, with its lower left corner in one
+of the 2 um bins along x that the new cell spans or in the bin on either side
+of them. The scan enable nets are included because the stops seen so far
+were all on scan enable pins, on nets that no repair changed. When the chosen nets are more than 10% of the signal
+nets (``ECO_FULL_ROUTE_PCT``), every signal net is routed in that try. The
+tries run with jemalloc set to return freed pages at once
+(``ECO_ROUTE_MALLOC_CONF``), because a try holds about as much memory as the
+first detailed route.
 

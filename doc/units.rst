@@ -15,7 +15,9 @@ port name here is binding for the RTL.
 
    rx_decoder (rtl/rx_decoder/)
      in  rx_data[511:0], rx_valid, rx_sop, rx_eop, rx_empty[5:0], rx_error   (top ports, direct)
-     out nak_hint_valid, nak_hint_seq[11:0], nak_hint_flag   cycle 2 (see spec 8.1): a one-word frame with Ethertype 0x88B5 opcode 0x02 is in FCS stage 1; seq = its expected-sequence field, flag = its NAK flag; FCS not yet known
+     out nak_hint_valid, nak_hint_seq[11:0], nak_hint_flag   cycle 2 (see spec 8.1): a one-word frame with Ethertype 0x88B5 opcode 0x02 is in FCS stage 1; seq = its expected-sequence field, flag = its NAK flag; the full FCS check not yet done
+     out nak_early_valid, nak_early_seq[11:0]     cycle 1: the same NAK from the input register, with no PCS error and no empty lanes
+     out nak_fcs_good                             cycle 2: the FCS of that one-word frame is good (whole-word check from the slices of FCS stage 1)
      out ctl_valid, ctl_expect[11:0], ctl_nak, ctl_credit[127:0]   cycle 5: a good 64-byte CONTROL frame
      out pause_valid, pause_quanta[15:0]          cycle 5: a good 64-byte PAUSE frame
      out lcw_pending, lcw_nak, lcw_expect[11:0], lcw_credit[127:0]  link control word state (spec 4.2, 5.4), registered
@@ -34,7 +36,7 @@ port name here is binding for the RTL.
 
    Transmit side: frame_generator, replay_ring, retry_controller, tx_arbiter (rtl/frame_generator/, rtl/replay_ring/, rtl/retry_controller/, rtl/tx_arbiter/)
      The ports between these four units are internal to the transmit side. Their boundary with the rest is:
-     in  (from rx_decoder) nak_hint_valid, nak_hint_seq, nak_hint_flag, ctl_valid, ctl_expect, ctl_nak, ctl_credit, pause_valid, pause_quanta, lcw_pending, lcw_nak, lcw_expect, lcw_credit;  out lcw_sent
+     in  (from rx_decoder) nak_hint_valid, nak_hint_seq, nak_hint_flag, nak_early_valid, nak_early_seq, nak_fcs_good, ctl_valid, ctl_expect, ctl_nak, ctl_credit, pause_valid, pause_quanta, lcw_pending, lcw_nak, lcw_expect, lcw_credit;  out lcw_sent
      out tx_data[511:0], tx_valid, tx_sop, tx_eop, tx_empty[5:0], tx_error   (top ports, from the tx_arbiter output register)
      in  (from script_engine) cmd_valid, cmd_count[15:0], cmd_length[13:0], cmd_template[3:0], cmd_class[2:0], cmd_alternate, cmd_step[13:0]; out cmd_ready (the generator takes the SEND when cmd_valid & cmd_ready)
      in  engine_start (pulse: frame index to 0, PRBS state to prbs_seed; sent only while gen_idle is 1), engine_stop (pulse: abandon the rest of the current SEND after the frame under way)
