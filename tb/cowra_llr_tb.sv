@@ -1074,17 +1074,19 @@ module cowra_llr_tb;
         ring_limit_cut(leads, odd, 0, $sformatf("cut at the ring limit after %0d frames", leads));
 
     // Cut frame of a class with its credit check on
-    // The credit flag holds the restored frame for one cycle, so its ring
-    // room comes from the restored record and not from the restore. Every
-    // case above ends with two frames after its restore, so two leads put
-    // the cut frame in the eighth checkpoint.
+    // It must follow the replay at once, as in the cases above, and start
+    // soon after its credit returns when its class has none at the restore.
+    // Every case above ends with two frames after its restore, so two leads
+    // put the cut frame in the eighth checkpoint.
     set_register(REG_CREDIT_EN, 32'h04);
     u_partner.credit_base[2] = 16'd1000;
     u_partner.send_control(u_partner.expected, 1'b0);
     wait_cycles(40);
     for (int odd = 0; odd < 2; odd++)
       ring_limit_cut(2, odd, 0, "cut at the ring limit with the credit check on", 2);
+    ring_limit_cut(2, 1, 0, "cut at the ring limit without credit at the restore", 2, 1);
     set_register(REG_CREDIT_EN, 32'h0);
+    u_partner.credit_ahead[2] = -1;
     check_stats("ring_full");
     check_window("ring_full");
   endtask
@@ -1094,7 +1096,13 @@ module cowra_llr_tb;
   // the last replayed word at once (spec 4.4, 5.5, 6.2). The leads move the
   // cut frame through the generator pipeline, and odd sets the parity of
   // the oldest frame's unit, which starts on a unit boundary.
-  task automatic ring_limit_cut(int leads, int odd, bit whole_ring_ack, string what, int cut_class = 0);
+  //
+  // With credit_wait, the returned total of the cut frame's class is 40
+  // units short of that frame when the NAK comes. The frame must wait after
+  // the replay and start soon after a control word returns the credit, with
+  // the ring room of its own checkpoint (spec 4.3, 5.3, 6.2).
+  task automatic ring_limit_cut(int leads, int odd, bit whole_ring_ack, string what, int cut_class = 0,
+                                bit credit_wait = 0);
     int start = ring_pointer();
     int pad = (16 - start % 16) % 16;
     int cut_index = leads + 3;
@@ -1103,6 +1111,10 @@ module cowra_llr_tb;
     int cut_seq;
     int idle = 0;
     int limit = 3000;
+    int nak_cycle;
+    int credit_cycle;
+    int resent_cycle;
+    logic [63:0] stall;
     if (((start + 64 * leads + pad) / 16) % 2 != odd) pad += 16;
     new_script();
     add_send(1, 64 + pad, 0, 0);
@@ -1119,8 +1131,14 @@ module cowra_llr_tb;
     u_partner.send_control(seq_add(first_seq, leads), 1'b0);
     while (u_score.first_sop_cycle[cut_index] < 0) @(negedge core_clk);
     wait_cycles(20);
+    if (credit_wait) begin
+      u_partner.credit_ahead[cut_class] = 40;
+      u_partner.send_control(seq_add(first_seq, leads), 1'b0);
+      wait_cycles(10);
+    end
     u_partner.expected = seq_add(first_seq, leads);
     u_partner.send_control(seq_add(first_seq, leads), 1'b1);
+    nak_cycle = cycle;
 
     // Cut, replay of the three jumbo frames, then the cut frame again
     while (u_score.cut_seen == cuts && limit > 0) begin
@@ -1128,6 +1146,20 @@ module cowra_llr_tb;
       limit--;
     end
     if (limit == 0) fail($sformatf("bench: %s: the NAK cut no frame", what));
+
+    // No credit until 600 cycles after the cut, then 60 cycles to start
+    if (credit_wait) begin
+      for (int k = 0; k < 600; k++) begin
+        @(negedge core_clk);
+        if (is_data_sop(cut_seq))
+          fail($sformatf("%s: cut frame %0d sent again without credit for its class (spec 5.3)", what, cut_index));
+      end
+      u_partner.credit_ahead[cut_class] = 1000;
+      u_partner.send_control(seq_add(first_seq, leads), 1'b0);
+      credit_cycle = cycle;
+      limit = 60;
+    end
+
     while (limit > 0) begin
       @(posedge core_clk);
       limit--;
@@ -1135,10 +1167,24 @@ module cowra_llr_tb;
       else if (tx_sop && field16(tx_data, 12) == ETHERTYPE_LLR && lane(tx_data, 14) == 8'h01
                && (field16(tx_data, 16) & 12'hFFF) == cut_seq) break;
     end
-    if (limit == 0)
+    resent_cycle = cycle;
+    if (limit == 0 && credit_wait)
+      fail($sformatf("%s: cut frame %0d not sent again within 60 cycles of its credit (spec 4.3, 5.3, 6.2)", what,
+                     cut_index));
+    else if (limit == 0)
       fail($sformatf("%s: cut frame %0d not sent again within 3,000 cycles (spec 5.5, 6.2)", what, cut_index));
-    else if (idle != 0)
+    else if (idle != 0 && !credit_wait)
       fail($sformatf("%s: %0d idle east cycles before the cut frame was sent again (spec 5.5, 6.2)", what, idle));
+
+    // Credit stall from no later than the replay's last word to the start
+    if (credit_wait && limit > 0) begin
+      read_stat_now(STAT_CREDIT_STALL, stall);
+      stall -= u_score.count[STAT_CREDIT_STALL];
+      if (stall + 450 < credit_cycle - nak_cycle || stall > resent_cycle - nak_cycle)
+        fail($sformatf("%s: credit_stall_cycles grew by %0d with the credit returned %0d cycles after the NAK (spec 9)",
+                       what, stall, credit_cycle - nak_cycle));
+      u_score.bump(STAT_CREDIT_STALL, stall);
+    end
     wait_cycles(200);
 
     // One ACK of all 32,768 held bytes is left to the run stop_and_free.
@@ -1211,7 +1257,8 @@ module cowra_llr_tb;
     end
     wait_engine_idle(50);
     settle("cut short");
-    check_one_word_replay();
+    check_one_word_replay(1'b0);
+    check_one_word_replay(1'b1);
 
     check_stats("cut");
     check_window("cut");
@@ -1221,9 +1268,23 @@ module cowra_llr_tb;
   // at the east port 1 or 2 cycles after the NAK's, so that the replay is
   // that one word and cuts the 1,024-byte frame behind it after two words.
   // A SEND of each length under a LOOP keeps the two alternating. The cut
-  // frame starts again with one idle cycle after the replayed word (spec 5.5).
-  task automatic check_one_word_replay();
-    for (int trial = 0; trial < 8; trial++) begin
+  // frame starts again with one idle cycle after the replayed word, whether
+  // or not class 0 has its credit check on (spec 5.5).
+  task automatic check_one_word_replay(bit credit_check);
+    string what = "one-word replay";
+    logic [31:0] credit;
+
+    // Credit 20,000 units above the units consumed, so that no frame waits
+    if (credit_check) begin
+      what = "one-word replay with the credit check on";
+      u_partner.credit_ahead[0] = 20000;
+      u_partner.send_control(u_partner.expected, 1'b0);
+      wait_cycles(40);
+      set_register(REG_CREDIT_EN, 32'h01);
+      ring_sync();
+    end
+
+    for (int trial = 0; trial < (credit_check ? 4 : 8); trial++) begin
       int lead = 1 + trial % 2;
       int n = 16 + 2 * (trial / 2);
       int first_seq;
@@ -1256,14 +1317,24 @@ module cowra_llr_tb;
           resumed = cycle;
       end
       if (replayed < 0)
-        fail($sformatf("bench: one-word replay, trial %0d: frame %0d not replayed", trial, n));
+        fail($sformatf("bench: %s, trial %0d: frame %0d not replayed", what, trial, n));
       if (replayed >= 0 && !(resumed == replayed + 2 && is_data_sop(seq_add(first_seq, n + 1))))
-        fail($sformatf("one-word replay, trial %0d: frame %0d again %0d cycles after the replayed word, expected 2 (spec 5.5)",
-                       trial, n + 1, resumed - replayed));
+        fail($sformatf("%s, trial %0d: frame %0d again %0d cycles after the replayed word, expected 2 (spec 5.5)",
+                       what, trial, n + 1, resumed - replayed));
       wait_engine_idle(50);
       u_partner.send_control(u_partner.expected, 1'b1);
       wait_cycles(100);
-      settle($sformatf("cut one-word replay, trial %0d", trial));
+      settle($sformatf("cut %s, trial %0d", what, trial));
+    end
+
+    // Returned total 20,000 units above the consumed one at rest
+    if (credit_check) begin
+      read_now(REG_TX_CREDIT, credit);
+      if (credit[15:0] - credit[31:16] != 16'd20000)
+        fail($sformatf("bench: %s: class 0 returned %0d consumed %0d at rest, not 20,000 apart", what, credit[15:0],
+                       credit[31:16]));
+      set_register(REG_CREDIT_EN, 32'h0);
+      u_partner.credit_ahead[0] = -1;
     end
   endtask
 
@@ -2706,21 +2777,22 @@ module cowra_llr_tb;
   // Control frames with the NAK flag that start no replay, on consecutive
   // cycles 30 cycles into a replay of 120 frames of 64 bytes, every e on one
   // descriptor bank: 7 and 14 with e far ahead of the window, behind the
-  // oldest frame or on a word with a PCS error, then 5 with a bad FCS and e
-  // inside the window, the longest run that the held descriptors cover in
-  // every phase of the prefetch, and 14 that alternate between the two
-  // kinds. No east cycle may be idle inside the replay (spec 5.2, 8.1).
-  localparam int COVERED_BAD_NAKS = 5;
-
-  task automatic send_quiet_nak(int kind, int n, int j, int parity);
+  // oldest frame or on a word with a PCS error, 14 that alternate between a
+  // bad FCS with e inside the window and e far ahead, then runs of 8, 14 and
+  // 40 with a bad FCS and e inside the window, 100 to 120 frames behind its
+  // end. The bad-FCS runs are sent with e even and odd, and with one e for
+  // the whole run or a new e for every frame. No east cycle may be idle
+  // inside the replay (spec 5.2, 8.1).
+  task automatic send_quiet_nak(int kind, int n, int j, int parity, bit same_e);
     int far   = (seq_add(n, 400 + 2 * j) & ~1) | parity;
     int stale = (seq_add(n, -10 - 2 * j) & ~1) | parity;
     int live  = (seq_add(n, 40 + 2 * j) & ~1) | parity;
+    int near  = (seq_add(n, same_e ? 4 : 4 + 2 * (j % 8)) & ~1) | parity;
     case (kind)
       0:       u_partner.send_control(far, 1'b1);
       1:       u_partner.send_control(stale, 1'b1);
       2:       u_partner.send_control(live, 1'b1, 1'b0, 'x, 1'b0, 1'b1);
-      3:       u_partner.send_control(live, 1'b1, 1'b1);
+      3:       u_partner.send_control(near, 1'b1, 1'b1);
       default: if (j % 2 == 0) u_partner.send_control(live, 1'b1, 1'b1);
                else u_partner.send_control(far, 1'b1);
     endcase
@@ -2728,16 +2800,20 @@ module cowra_llr_tb;
 
   task automatic check_quiet_naks_in_replay();
     new_script();
-    add_send(2600, 64, 0, 4);
+    add_send(4800, 64, 0, 4);
     u_partner.acks_on = 0;
     start_engine();
-    for (int trial = 0; trial < 16; trial++) begin
+    for (int trial = 0; trial < 26; trial++) begin
       int n;
       int idle   = 0;
-      int kind   = trial / 4 < 3 ? trial / 4 : 3 + trial % 2;
-      int parity = trial / 4 < 3 ? trial % 2 : (trial / 2) % 2;
-      int count  = trial / 4 < 3 ? (trial % 4 < 2 ? 7 : 14) : (kind == 3 ? COVERED_BAD_NAKS : 14);
-      int start  = 30 + (trial / 2) % 2;
+      int kind   = trial < 12 ? trial / 4 : (trial < 14 ? 4 : 3);
+      int parity = trial % 2;
+      int count  = trial < 12 ? (trial % 4 < 2 ? 7 : 14) : 14;
+      int start  = trial < 12 ? 30 + (trial / 2) % 2 : 30 + trial % 3;
+      bit same_e = (trial / 2) % 2 == 1;
+      int values;
+      if (kind == 3) count = trial < 18 ? 8 : (trial < 22 ? 14 : 40);
+      values = kind != 3 ? count : (same_e ? 1 : (count < 8 ? count : 8));
       while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
       n = seq_add(u_score.definite_next, -120);
       u_partner.send_control(n, 1'b1);
@@ -2747,16 +2823,60 @@ module cowra_llr_tb;
         @(negedge core_clk);
         if (tx_valid !== 1'b1) idle++;
         if (k == start)
-          for (int j = 0; j < count; j++) send_quiet_nak(kind, n, j, parity);
+          for (int j = 0; j < count; j++) send_quiet_nak(kind, n, j, parity, same_e);
       end
       if (idle != 0)
-        fail($sformatf("%0d idle cycles inside the replay from %0d after %0d NAK words of kind %0d that start no replay (spec 5.2, 8.1)",
-                       idle, n, count, kind));
+        fail($sformatf("%0d idle cycles inside the replay from %0d after %0d NAK words of kind %0d on %0d %s values of e, that start no replay (spec 5.2, 8.1)",
+                       idle, n, count, kind, values, parity_name(parity)));
       free_window();
     end
     u_partner.acks_on = 1;
     wait_engine_idle(80);
     settle("nak_stress NAK words that start no replay");
+  endtask
+
+  // Pairs of an ACK and a NAK on consecutive cycles, 30 cycles into a replay
+  // of 120 frames of 64 bytes, every e on one descriptor bank. Each NAK has
+  // a good FCS and an e inside the window at its descriptor read, and the
+  // ACKs 1 to 3 cycles ahead of it move the oldest frame past that e, so it
+  // starts no replay. With a lead of L the words come in groups of L ACKs
+  // and L NAKs. No east cycle may be idle inside the replay (spec 5.2, 8.1).
+  task automatic check_passed_naks_in_replay();
+    new_script();
+    add_send(2800, 64, 0, 4);
+    u_partner.acks_on = 0;
+    start_engine();
+    for (int trial = 0; trial < 12; trial++) begin
+      int n;
+      int base;
+      int idle   = 0;
+      int lead   = 1 + trial % 3;
+      int parity = (trial / 3) % 2;
+      int pairs  = trial < 6 ? 6 : 12;
+      while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
+      n = seq_add(u_score.definite_next, -120);
+      base = n % 2 == parity ? n : seq_add(n, 1);
+      u_partner.send_control(n, 1'b1);
+      do @(negedge core_clk);
+      while (!is_data_sop(n));
+      for (int k = 1; k < 110; k++) begin
+        @(negedge core_clk);
+        if (tx_valid !== 1'b1) idle++;
+        if (k == 30 + trial % 2)
+          for (int group = 0; group < pairs / lead; group++) begin
+            for (int i = 0; i < lead; i++) u_partner.send_control(seq_add(base, 2 * (lead * group + i) + 2), 1'b0);
+            for (int i = 0; i < lead; i++) u_partner.send_control(seq_add(base, 2 * (lead * group + i)), 1'b1);
+          end
+      end
+      figure($sformatf("passed_naks_idle_lead%0d_pairs%0d_%s", lead, pairs, parity_name(parity)), idle);
+      if (idle != 0)
+        fail($sformatf("%0d idle cycles inside the replay from %0d after %0d NAKs %0d cycles behind ACKs that pass them, e %s (spec 5.2, 8.1)",
+                       idle, n, pairs, lead, parity_name(parity)));
+      free_window();
+    end
+    u_partner.acks_on = 1;
+    wait_engine_idle(80);
+    settle("NAKs passed by ACKs in replays");
   endtask
 
   // NAKs of n to n + 3 on four consecutive cycles leave the replay from
@@ -2808,6 +2928,11 @@ module cowra_llr_tb;
     wait_engine_idle(80);
     settle("nak_stress fourth replay context");
   endtask
+
+  function automatic string parity_name(int parity);
+    if (parity % 2 == 1) return "odd";
+    return "even";
+  endfunction
 
   function automatic bit is_data_sop(int seq);
     return tx_valid === 1'b1 && tx_sop === 1'b1 && field16(tx_data, 12) == ETHERTYPE_LLR
@@ -2915,6 +3040,17 @@ module cowra_llr_tb;
   endtask
 
   // ===========================================================================
+  // Run by hand: NAKs passed by ACKs
+  // ===========================================================================
+  task automatic run_passed_naks();
+    random_template(0);
+    set_register(REG_ACK_TIMEOUT, 0);
+    check_passed_naks_in_replay();
+    check_stats("passed_naks");
+    check_window("passed_naks");
+  endtask
+
+  // ===========================================================================
   // Sequencer
   // ===========================================================================
   initial begin
@@ -2939,6 +3075,7 @@ module cowra_llr_tb;
       "resets":         run_resets();
       "reset_sweep":    run_reset_sweep();
       "scan_clock":     run_scan_clock();
+      "passed_naks":    run_passed_naks();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     ring_sync();

@@ -42,6 +42,7 @@ module link_partner (
   bit          acks_on         = 0;   // automatic link control words
   int          ack_period      = 0;   // cycles between automatic words
   bit          credits_on      = 1;   // accepted units are returned at once
+  int          credit_ahead[8];       // returned total this many units above the units sent, -1 off
   bit          follow_naks     = 1;   // rewind the partner's own sequence on a NAK from the port
   int          nak_every       = 0;   // NAK an accepted frame every N accepted frames
   int          nak_parity      = -1;  // parity of the NAKed sequence number, -1 for either
@@ -58,6 +59,8 @@ module link_partner (
   int          own_seq         = 0;   // next sequence number of the partner's DATA frames
   logic [15:0] credit_base[8];
   logic [15:0] credit_drained[8];
+  logic [15:0] credit_sent[8];        // units of DATA frames, each counted when first seen whole
+  int          sent_next       = 0;
   logic [127:0] last_totals    = '0;
   int          last_control    = -1000;
   int          accepted_count  = 0;
@@ -81,7 +84,8 @@ module link_partner (
 
   function automatic logic [127:0] totals();
     logic [127:0] t;
-    for (int c = 0; c < 8; c++) t[16 * c +: 16] = credit_base[c] + credit_drained[c];
+    for (int c = 0; c < 8; c++)
+      t[16 * c +: 16] = credit_ahead[c] >= 0 ? credit_sent[c] + 16'(credit_ahead[c]) : credit_base[c] + credit_drained[c];
     return t;
   endfunction
 
@@ -89,7 +93,11 @@ module link_partner (
     expected = 0;
     acked = 0;
     own_seq = 0;
-    for (int c = 0; c < 8; c++) credit_drained[c] = 0;
+    for (int c = 0; c < 8; c++) begin
+      credit_drained[c] = 0;
+      credit_sent[c]    = 0;
+    end
+    sent_next = 0;
     frame_queue.delete();
     frame_requests.delete();
     control_queue.delete();
@@ -324,6 +332,18 @@ module link_partner (
       return;
     end
     if (ethertype != ETHERTYPE_LLR || lane(east_first, 14) != 8'h01) return;
+
+    // The port charges every frame once, so only the first whole
+    // transmission of each sequence number counts as units consumed
+    if (!east_aborted) begin
+      int seq = field16(east_first, 16) & 12'hFFF;
+      int frame_class = lane(east_first, 15) & 7;
+      if (seq_distance(sent_next, seq) < 2048) begin
+        credit_sent[frame_class] += 16'(units(length));
+        sent_next = seq_add(seq, 1);
+      end
+    end
+
     if (east_bad) begin
       // A frame ended by tx_error is an aborted frame; the replay that cut it follows.
       if (!east_aborted) begin
@@ -351,6 +371,8 @@ module link_partner (
     for (int c = 0; c < 8; c++) begin
       credit_base[c]    = 0;
       credit_drained[c] = 0;
+      credit_sent[c]    = 0;
+      credit_ahead[c]   = -1;
     end
     rx_valid = 1'b0;
     rx_data  = '0;
