@@ -66,6 +66,7 @@ module cowra_llr #(
     logic         nak_early_valid;
     logic [11:0]  nak_early_seq;
     logic         nak_fcs_good;
+    logic         control_early_valid;
     logic         ctl_valid;
     logic [11:0]  ctl_expect;
     logic         ctl_nak;
@@ -301,6 +302,7 @@ module cowra_llr #(
         .nak_hint_valid (nak_hint_valid),
         .nak_hint_seq   (nak_hint_seq),
         .nak_hint_flag  (nak_hint_flag),
+        .control_early_valid (control_early_valid),
         .nak_early_valid (nak_early_valid),
         .nak_early_seq  (nak_early_seq),
         .nak_fcs_good   (nak_fcs_good),
@@ -448,6 +450,7 @@ module cowra_llr #(
         .nak_hint_valid      (nak_hint_valid),
         .nak_hint_seq        (nak_hint_seq),
         .nak_hint_flag       (nak_hint_flag),
+        .control_early_valid (control_early_valid),
         .nak_early_valid     (nak_early_valid),
         .nak_early_seq       (nak_early_seq),
         .nak_fcs_good        (nak_fcs_good),

@@ -699,6 +699,7 @@ module cowra_llr_tb;
     check_last_frame_naks();
     check_end_naks_in_replay();
     check_quiet_naks_in_replay();
+    check_passed_naks_in_replay();
     check_stats("nak_stress");
     check_window("nak_stress");
     if (naks < 8) fail("fewer than 8 NAKs");
@@ -2868,7 +2869,6 @@ module cowra_llr_tb;
             for (int i = 0; i < lead; i++) u_partner.send_control(seq_add(base, 2 * (lead * group + i)), 1'b1);
           end
       end
-      figure($sformatf("passed_naks_idle_lead%0d_pairs%0d_%s", lead, pairs, parity_name(parity)), idle);
       if (idle != 0)
         fail($sformatf("%0d idle cycles inside the replay from %0d after %0d NAKs %0d cycles behind ACKs that pass them, e %s (spec 5.2, 8.1)",
                        idle, n, pairs, lead, parity_name(parity)));
@@ -3040,17 +3040,6 @@ module cowra_llr_tb;
   endtask
 
   // ===========================================================================
-  // Run by hand: NAKs passed by ACKs
-  // ===========================================================================
-  task automatic run_passed_naks();
-    random_template(0);
-    set_register(REG_ACK_TIMEOUT, 0);
-    check_passed_naks_in_replay();
-    check_stats("passed_naks");
-    check_window("passed_naks");
-  endtask
-
-  // ===========================================================================
   // Sequencer
   // ===========================================================================
   initial begin
@@ -3075,7 +3064,6 @@ module cowra_llr_tb;
       "resets":         run_resets();
       "reset_sweep":    run_reset_sweep();
       "scan_clock":     run_scan_clock();
-      "passed_naks":    run_passed_naks();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     ring_sync();

@@ -10,6 +10,7 @@ module retry_controller (
     input  logic         nak_hint_valid,
     input  logic [11:0]  nak_hint_seq,
     input  logic         nak_hint_flag,
+    input  logic         control_early_valid,
     input  logic         nak_early_valid,
     input  logic [11:0]  nak_early_seq,
     input  logic         nak_fcs_good,
@@ -135,6 +136,11 @@ module retry_controller (
     logic [1:0]        hint_open;
     logic              entered;
     logic              hint_window_now;
+    logic              control_clean;
+    logic [2:1]        ack_ahead_valid;
+    logic [2:1][11:0]  ack_ahead_seq;
+    logic [2:0]        ack_passes;
+    logic              hint_passed;
     logic              hint_open_now;
 
     logic        check_current;
@@ -207,11 +213,46 @@ module retry_controller (
     assign hint_window_now = hint_window[{ack_applied, entered}];
     assign hint_open_now   = hint_open[entered];
 
-    // Only a NAK with a good FCS and e inside the window, or a timeout, takes
-    // a shadow. Other control frames read the descriptor of e for the free
+    // ACKs in flight, made at cycle 1
+    //
+    // Good control words at cycles 2 to 4 apply their ACK part before the
+    // NAK's check at cycle 4. One whose expected sequence lies inside the
+    // window and beyond e moves oldest past e, so that NAK can never commit
+    // and makes no read. An ACK outside the window now is left out, which
+    // only keeps a read that a later window might have saved.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            control_clean   <= 1'b0;
+            ack_ahead_valid <= '0;
+        end else begin
+            control_clean   <= control_early_valid;
+            ack_ahead_valid <= {ack_ahead_valid[1], control_clean & nak_fcs_good};
+        end
+        ack_ahead_seq <= {ack_ahead_seq[1], nak_hint_seq};
+    end
+
+    always_comb begin
+        ack_passes[0] = control_clean & nak_fcs_good & in_range(nak_early_seq, oldest, nak_hint_seq)
+                      & ~in_range(next, oldest, nak_hint_seq);
+        for (int k = 1; k <= 2; k++) begin
+            ack_passes[k] = ack_ahead_valid[k] & in_range(nak_early_seq, oldest, ack_ahead_seq[k])
+                          & ~in_range(next, oldest, ack_ahead_seq[k]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hint_passed <= 1'b0;
+        end else begin
+            hint_passed <= |ack_passes;
+        end
+    end
+
+    // Only a NAK with a good FCS and e inside the window that no ACK in
+    // flight passes, or a timeout, takes a shadow. Other control frames read the descriptor of e for the free
     // pointer, after the replay prefetch.
     assign timeout_inject = timeout_fire & ~nak_hint_valid & ~shadow_busy & ~running;
-    assign hint_read      = (hint_clean & nak_fcs_good & hint_window_now) | timeout_inject;
+    assign hint_read      = (hint_clean & nak_fcs_good & hint_window_now & ~hint_passed) | timeout_inject;
     assign probe_read     = nak_hint_valid & ~nak_hint_flag & hint_open_now;
 
     always_ff @(posedge clk) begin
@@ -905,6 +946,25 @@ module retry_controller (
         if (!rst && commit && !shadow_timeout) begin
             assert (ctl_expect == shadow_seq)
                 else $error("retry_controller: NAK sequence differs from its hint");
+        end
+    end
+
+    // A control word passed by an ACK in flight must find e outside the
+    // window at cycle 5
+    logic [2:0] passed_line;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            passed_line <= '0;
+        end else begin
+            passed_line <= {passed_line[1:0], hint_passed};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst && passed_line[2] && ctl_valid) begin
+            assert (!ack_in_window)
+                else $error("retry_controller: control word passed by an ACK in flight is inside the window");
         end
     end
 

@@ -16,6 +16,7 @@ module rx_decoder (
   output logic         nak_hint_valid,
   output logic [11:0]  nak_hint_seq,
   output logic         nak_hint_flag,
+  output logic         control_early_valid,
   output logic         nak_early_valid,
   output logic [11:0]  nak_early_seq,
   output logic         nak_fcs_good,
@@ -179,13 +180,14 @@ module rx_decoder (
   assign nak_hint_seq  = frame_field[11:0];
   assign nak_hint_flag = frame_nak;
 
-  // The same NAK one cycle earlier, from the input register, so that the
-  // retry controller can judge e against its window before the read.
-  // A word with a PCS error or empty lanes is already known to be bad, and
-  // the FCS of the word follows at cycle 2 as nak_fcs_good.
-  assign nak_early_valid = in_valid && in_sop && in_eop && word_control && in_data[120]
-                        && !in_error && (in_empty == 6'd0);
-  assign nak_early_seq   = word_field[11:0];
+  // The same control word one cycle earlier, from the input register, so
+  // that the retry controller can judge e against its window before the
+  // read. A word with a PCS error or empty lanes is already known to be bad,
+  // and the FCS of the word follows at cycle 2 as nak_fcs_good.
+  assign control_early_valid = in_valid && in_sop && in_eop && word_control
+                            && !in_error && (in_empty == 6'd0);
+  assign nak_early_valid     = control_early_valid && in_data[120];
+  assign nak_early_seq       = word_field[11:0];
 
   // ===========================================================================
   // Cycles 2 to 4: FCS check

@@ -20,6 +20,7 @@ module tb_rx_decoder;
   logic         nak_hint_valid;
   logic [11:0]  nak_hint_seq;
   logic         nak_hint_flag;
+  logic         control_early_valid;
   logic         nak_early_valid;
   logic [11:0]  nak_early_seq;
   logic         nak_fcs_good;
@@ -426,6 +427,7 @@ module tb_rx_decoder;
   int count_hint;
   int count_early;
   logic        early_last_valid = 1'b0;
+  logic        control_last_valid = 1'b0;
   logic [11:0] early_last_seq;
   int count_sent_with_event;
   int errors;
@@ -638,7 +640,15 @@ module tb_rx_decoder;
     end else if (hint && results.exists(cycle + 3) && results[cycle + 3].control_good && results[cycle + 3].nak) begin
       check("nak_early_valid ahead of a good NAK", 256'(0), 256'(1), cycle);
     end
+    // Every clean one-word control word gives the hint, with its FCS verdict
+    if (control_last_valid && !rst) begin
+      check("nak_hint_valid after control_early_valid", 256'(hint), 256'(1), cycle);
+      check("nak_fcs_good after control_early_valid", 256'(nak_fcs_good),
+            256'(results.exists(cycle + 3) && results[cycle + 3].control_good), cycle);
+    end
+    if (nak_early_valid) check("control_early_valid under nak_early_valid", 256'(control_early_valid), 256'(1), cycle);
     count_early += int'(nak_early_valid);
+    control_last_valid = control_early_valid;
     early_last_valid = nak_early_valid;
     early_last_seq   = nak_early_seq;
     check("ctl_valid", 256'(ctl_valid), 256'(result.control_good), cycle);

@@ -34,6 +34,7 @@ module tb_rx_tx;
     logic         nak_early_valid;
     logic [11:0]  nak_early_seq;
     logic         nak_fcs_good;
+    logic         control_early_valid;
     logic         ctl_valid;
     logic [11:0]  ctl_expect;
     logic         ctl_nak;
@@ -86,6 +87,7 @@ module tb_rx_tx;
         .nak_hint_valid (nak_hint_valid),
         .nak_hint_seq   (nak_hint_seq),
         .nak_hint_flag  (nak_hint_flag),
+        .control_early_valid (control_early_valid),
         .nak_early_valid (nak_early_valid),
         .nak_early_seq  (nak_early_seq),
         .nak_fcs_good   (nak_fcs_good),
@@ -110,6 +112,7 @@ module tb_rx_tx;
         .nak_hint_valid    (nak_hint_valid),
         .nak_hint_seq      (nak_hint_seq),
         .nak_hint_flag     (nak_hint_flag),
+        .control_early_valid (control_early_valid),
         .nak_early_valid   (nak_early_valid),
         .nak_early_seq     (nak_early_seq),
         .nak_fcs_good      (nak_fcs_good),

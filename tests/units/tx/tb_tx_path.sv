@@ -27,6 +27,7 @@ module tb_tx_path;
     logic         nak_early_valid = 1'b0;
     logic [11:0]  nak_early_seq = '0;
     logic         nak_fcs_good  = 1'b0;
+    logic         control_early_valid = 1'b0;
     logic         ctl_valid = 1'b0;
     logic [11:0]  ctl_expect = '0;
     logic         ctl_nak = 1'b0;
@@ -238,11 +239,13 @@ module tb_tx_path;
     always @(negedge clk) begin
         nak_hint_valid  = 1'b0;
         nak_early_valid = 1'b0;
+        control_early_valid = 1'b0;
         nak_fcs_good    = 1'b0;
         ctl_valid       = 1'b0;
         foreach (controls[i]) begin
             if (controls[i].eop_cycle + 1 == cycle) begin
                 nak_early_valid = controls[i].nak;
+                control_early_valid = 1'b1;
                 nak_early_seq   = 12'(controls[i].expected_value);
             end
             if (controls[i].eop_cycle + 2 == cycle) begin
