@@ -172,10 +172,11 @@ correct and a test must accept both.
 +-------------------------------------------------------+---------------------------------------------+
 | Control frames with the NAK flag that start no        | A replay of 64-byte frames goes on at one   |
 | replay, one per cycle during a replay                 | word per cycle, for runs of any length,     |
-|                                                       | when e lies outside the window or the words |
-|                                                       | carry a PCS error or a bad FCS, with e      |
-|                                                       | inside or outside the window (section 8.1   |
-|                                                       | of the specification)                       |
+|                                                       | when e lies outside the window, when the    |
+|                                                       | words carry a PCS error or a bad FCS, or    |
+|                                                       | when the ACK of a control frame one to      |
+|                                                       | three cycles ahead moves oldest past e      |
+|                                                       | (section 8.1 of the specification)          |
 +-------------------------------------------------------+---------------------------------------------+
 | ACK timeout during a replay                           | Cannot happen: the timer is held during a   |
 |                                                       | replay                                      |

@@ -448,7 +448,10 @@ replayed if the replay reaches it, but it cannot be the NAK's own frame, so a
 descriptor row is never read before its write. A NAK whose e lies outside the
 window at cycle 2, or whose word carries a PCS error, is shorter than 64 bytes
 or has a bad FCS, reads no descriptor of e and takes no read cycle from a
-running replay.
+running replay. Neither does a NAK whose e lies behind the expected sequence
+number of a good control frame one to three cycles ahead of it, when that
+number lies inside the window, because the ACK of that frame moves oldest past
+e before the window check.
 
 Acknowledged frames are freed in the background. The controller reads the
 descriptor of each freed frame in a cycle when neither a NAK read nor a
@@ -648,7 +651,8 @@ limit of 12. The stages are listed below.
 ====== ====================================================================================
 Cycle  Stage
 ====== ====================================================================================
-1      Input register. e judged against each window that cycle 2 can hold
+1      Input register. e judged against each window that cycle 2 can hold and
+       against the ACKs of the control frames at cycles 2 to 4
 2      FCS stage 1, with the whole-word FCS check of a 64-byte frame. Opcode, NAK flag
        and expected sequence decoded, descriptor read issued (reads win over
        buffered writes), oldest and next recorded with it
@@ -683,9 +687,12 @@ the slice parities of FCS stage 1, and the full check still decides the frame
 at cycle 5. The two checks must agree on every 64-byte frame. The window test
 of cycle 2 is made at cycle 1 for oldest as it stands or as the ACK of that
 cycle sets it, and for next as it stands or one frame on, and the moves
-registered at cycle 1 pick the result. A 64-byte control frame with the flag
-set, no PCS error, a good FCS by the check of cycle 2 and e inside the window
-takes a replay context of its own for its descriptor read, and four contexts
+registered at cycle 1 pick the result. At cycle 1 e is also compared with the
+expected sequence numbers of the good 64-byte control frames at cycles 2 to 4,
+which apply their ACKs before the window check of cycle 4. A 64-byte control
+frame with the flag set, no PCS error, a good FCS by the check of cycle 2 and e
+inside the window, and whose e none of those ACKs passes, takes a replay
+context of its own for its descriptor read, and four contexts
 hold the running replay and a NAK at each of cycles 3 to 5. NAKs on
 consecutive cycles therefore each reach cycle 11 with their own first word. A
 NAK that will commit needs a prefetch read in each of cycles 3 to 5 to replay
@@ -697,7 +704,8 @@ Rank Read                           Rule
 ==== ============================== ===========================================================
 1    Descriptor of e                Cycle 2 of a 64-byte control frame with the NAK flag set,
                                     no PCS error, a good FCS by the check of cycle 2 and e
-                                    inside the window, or of an ACK timeout
+                                    inside the window and passed by no ACK in flight, or of
+                                    an ACK timeout
 2    Running replay, first read     Unless six or more of its descriptors are held or in
                                     flight, or it restarted in the last cycle while the NAK at
                                     cycle 5 is set to commit
@@ -712,8 +720,9 @@ Below six descriptors, a read of rank 1 therefore takes the running replay's
 bank for at most one cycle. The replay reads its descriptors in order, so a run
 of rank 1 reads on one bank, one per cycle, holds its prefetch until the run
 ends. A control frame without the flag, with e outside the window, with a PCS
-error or with a bad FCS makes no rank 1 read, so runs of such frames of any
-length never leave an idle cycle inside a replay.
+error, with a bad FCS or with e passed by an ACK in flight makes no rank 1
+read, so runs of such frames of any length never leave an idle cycle inside a
+replay.
 
 8.2 Received frame end to link control word
 -------------------------------------------
