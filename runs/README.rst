@@ -50,6 +50,7 @@ r32   ad6d3c3    repairs after      -11.1       -0.011        +7.5   268       0
                  routing
 r33   1bb3dd2    repairs after      0.0         0             +10.0  305       0     32,089         ``r33_route.rst``
                  routing
+r34   338c12f    hold passes        +50.1       0             +5.0   -         -     31,810         ``r34_rtl_mends.rst``
 ===== ========== ================== =========== ============= ====== ========= ===== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -114,7 +115,9 @@ parasitics, with hold at FF after the hold passes on the same parasitics
 (the repaired nets estimated from placement), the overflow of its first
 global route, the detailed router's count and the design area after global
 routing. r33 ran the RTL of ``1bb3dd2`` from synthesis, and its figures
-are taken as r32's.
+are taken as r32's. r34 ran the RTL of ``338c12f`` from synthesis with the
+flow of ``f1b4cb8``. Its figures are those after its last hold pass, on
+placement estimates, and it was stopped in its global route.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

@@ -194,4 +194,5 @@ iteration with no stop and 39,369 violations, at a peak of 45.5 GB on its
 progress lines. Its later iterations were running when this record was
 written, and they end with the session, so the stage has to run again. The final database, the hand-off views, the
 project's own checks of the final design and ``signoff run`` have not run
-on r33.
+on r33. Its databases were then lost with the machine that held them, and
+the next runs start from synthesis (``runs/r34_rtl_mends.rst``).

@@ -19,10 +19,10 @@ the upper power straps in brown.
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet. The run of each figure
 is listed in `runs/README.rst` with its commit. The bench, mutant and
-coverage figures are those of commit `560e475` (RTL of `1bb3dd2`), and the
-cell count is that of r33, which runs that RTL. The layout figures come
-from r33 where it has measured them, and otherwise from routed runs of
-earlier RTL (see Status).
+coverage figures are those of commit `797a844` (RTL of `1d200f7`), and the
+cell count is that of r35, which runs that RTL. The layout figures come
+from r33 (RTL of `1bb3dd2`) where it has measured them, and otherwise from
+routed runs of earlier RTL (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,10 +41,10 @@ earlier RTL (see Status).
 | SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 |
 | Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 |
 | Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20); the survivors and why none can be seen are in `tests/cases/README.rst`, section 4 | `signoff run --only lock,design,bench,coverage,mutants` at commit `560e475` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | the same run at commit `560e475` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20); the survivors are in `tests/cases/README.rst`, section 4, except that of `replay_context.sv` line 80, which the bench caught before the mend of `338c12f` and no longer does | `signoff run --only lock,design,bench,coverage,mutants` at commit `797a844` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | the same run at commit `797a844` |
 | Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32, r33) | r18, r24, r32, r33 |
-| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 119,393 with TRIGGER_SLOTS = 8 (116,746 in r32, 109,921 in r28) | synthesis of r33 |
+| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 120,619 with TRIGGER_SLOTS = 8 (119,393 in r33, 116,746 in r32) | synthesis of r35 |
 
 ## Status
 
@@ -52,36 +52,30 @@ The design is **not signed off**. The outline is fixed (section 13.1 of the
 specification) at a core of 328.212 x 162.000 um inside a 2.16 um margin, a
 die of 332.532 x 166.320 um (55,306.7 um2).
 
-The RTL at `1bb3dd2` mends every fault of the retry controller, frame
+The RTL at `1d200f7` mends every fault of the retry controller, frame
 generator, script engine and transmit arbiter that the run records and the
 review table list, each with a bench case that fails on the RTL before its
-mend (`tests/cases/README.rst`). It passes all 12 bench runs, coverage and
-the mutant check. Two known weaknesses stay listed in section 2 of that
-file: runs of more than five NAK words with a bad FCS and e inside the
-window on one descriptor bank leave idle cycles inside a running replay,
-and a restored frame of a class whose credit check is on starts one cycle
-late, so a replay of one word that cut such a frame leaves two idle cycles
-(specification 5.5).
+mend (`tests/cases/README.rst`). A control frame with the NAK flag that
+cannot start a replay (a bad FCS, a PCS error, e outside the window, or e
+passed by the ACK of a control frame one to three cycles ahead) makes no
+descriptor read, so runs of such frames leave no idle cycle inside a
+replay. A restored frame of a class whose credit check is on starts as
+early as any other, so a replay of one word that cuts a frame leaves one
+idle cycle (specification 5.5). The RTL passes all 12 bench runs and
+coverage. Section 2 of the test notes lists the weaknesses that are still
+known and not checked by the bench.
 
-r33 runs this RTL (`runs/r32_route.rst` section 4, `runs/r33_route.rst`).
-Its global route read -23.7 ps of setup at SS on 37 endpoints after its
-repair, and its detailed route ended with no violations. On the extracted
-parasitics of the routed database, setup at SS read -155.5 ps on 459
-endpoints, led by the ring packer's byte offset into a bank write enable
-and its merge register. The repairs after routing took setup to 0.0 ps in
-their own session and hold at FF to +10.0 ps in both modes, with the
-changed nets estimated from placement. The hold passes, which read the
-routed SPEF, give the nets that the slew repair split their old wire and
-read -128.6 ps, so only the extraction of the final database decides
-setup. The route of the 7,922 changed nets stopped twice on a
-scan enable pin without an access point (DRT-1231), the second time 90%
-into its first iteration. A third try, which also routes the scan
-enable nets of the cells beside new cells, passed its first iteration
-with no stop, but its later iterations had not run when these figures
-were written, so r33 has no final database or sign-off yet. Its
-synthesized netlist passes the 12 bench runs from three random starts and
-from all ones (`signoff run --only gatesim`, whose part on the final
-database had no database to run on).
+r33 ran the RTL of `1bb3dd2` through its detailed route and the repairs
+after routing (`runs/r33_route.rst`). On the extracted parasitics of its
+routed database, setup at SS read -155.5 ps on 459 endpoints, led by the
+ring packer's byte offset into a bank write enable and its merge register,
+and the repairs after routing took setup to 0.0 ps and hold at FF to
++10.0 ps in their own session, with the changed nets estimated from
+placement. The route of the changed nets did not finish, and the databases
+were then lost with the machine that held them, so r33 has no final
+database. r34 ran the RTL of `338c12f` up to its global route and was
+stopped there for the last mend, and r35 runs the RTL of `1d200f7` from
+synthesis (`runs/r34_rtl_mends.rst`). Neither has a routed figure yet.
 
 The run before it, r32 of the RTL of `ad6d3c3` (`runs/r32_route.rst`), has
 no final database either. The route of its changed nets stopped on a pin
@@ -102,7 +96,7 @@ the router detours trunk branches through the band above the ring row
 `doc/hold_buffers.rst` is that of r18's final database, and the layout
 picture is that of r17.
 
-The cell count is 119,393 after synthesis in r33 (against a first estimate
+The cell count is 120,619 after synthesis in r35 (against a first estimate
 of about 50,000). The 512-bit generator pipeline, the ring packing and
 rotation, the statistics and the replay contexts of eight descriptors each
 take most of it (`runs/r01_first_synthesis.rst`, `runs/r32_route.rst`).
