@@ -75,7 +75,8 @@ CTS_INPUTS       = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/reports.tcl flow
 SETUP_INPUTS     = $(BUILD_DIR)/4_1_cts.odb flow/setup.tcl flow/reports.tcl flow/setup_repair.tcl \
                    flow/clock_balance.tcl $(FUNC_SDC)
 HOLD_INPUTS      = flow/setup.tcl flow/reports.tcl flow/hold_pass.tcl flow/hold_causes.tcl $(FUNC_SDC) $(SHIFT_SDC)
-GRT_INPUTS       = $(BUILD_DIR)/$(HOLD_LAST).odb flow/setup.tcl flow/reports.tcl flow/global_route.tcl $(FUNC_SDC)
+GRT_INPUTS       = $(BUILD_DIR)/$(HOLD_LAST).odb flow/setup.tcl flow/route_layers.tcl flow/global_route.tcl $(FUNC_SDC)
+GRT_REPAIR_INPUTS = $(BUILD_DIR)/5_1_grt_route.odb flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/global_route_repair.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
 FINAL_INPUTS     = $(BUILD_DIR)/5_4_eco_route.odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
 IR_INPUTS        = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/ir_estimate.tcl $(FUNC_SDC)
@@ -173,11 +174,19 @@ $(foreach index,1 2 3 4 5,$(eval $(call hold_pass,$(word $(index),$(HOLD_CAUSES)
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-$(BUILD_DIR)/5_1_grt.sha: $(BUILD_DIR)/$(HOLD_LAST).odb FORCE
+# The global route and its setup repair are two stages, so that a repair
+# stopped or changed runs again without the route.
+$(BUILD_DIR)/5_1_grt_route.sha: $(BUILD_DIR)/$(HOLD_LAST).odb FORCE
 	$(call stamp,$(GRT_INPUTS),$(GRT_VARS))
 
+$(BUILD_DIR)/5_1_grt_route.odb: $(BUILD_DIR)/5_1_grt_route.sha
+	GRT_INPUT=$(HOLD_LAST) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/5_1_grt.sha: $(BUILD_DIR)/5_1_grt_route.odb FORCE
+	$(call stamp,$(GRT_REPAIR_INPUTS),$(GRT_VARS))
+
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sha
-	GRT_INPUT=$(HOLD_LAST) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt.log flow/global_route.tcl
+	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt.log flow/global_route_repair.tcl
 
 $(BUILD_DIR)/5_2_route.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(DRT_INPUTS),$(DRT_VARS))
