@@ -696,6 +696,7 @@ module cowra_llr_tb;
     check_replay_bursts();
     check_replay_naks();
     check_fourth_context();
+    check_fourth_context_pairs();
     check_last_frame_naks();
     check_end_naks_in_replay();
     check_quiet_naks_in_replay();
@@ -2879,6 +2880,38 @@ module cowra_llr_tb;
     settle("NAKs passed by ACKs in replays");
   endtask
 
+  // With a window of at least 130 frames, NAKs of n to n + 3 on four
+  // consecutive cycles, n being 120 - offset frames behind the window's end.
+  // Returns in the cycle of the first word of the replay from n + 3, which
+  // the fourth replay context holds.
+  task automatic enter_fourth_context(int offset, output int last);
+    int n;
+    int seen = 0;
+    while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
+    n = seq_add(u_score.definite_next, -120 + offset);
+    for (int j = 0; j < 4; j++) u_partner.send_control(seq_add(n, j), 1'b1);
+    last = seq_add(n, 3);
+    for (int k = 0; k < 200 && seen == 0; k++) begin
+      @(negedge core_clk);
+      if (is_data_sop(last)) seen = 1;
+    end
+  endtask
+
+  // Idle cycles on the east port in the 39 cycles after the first word of
+  // the replay of frame seq
+  task automatic idle_after_replay_sop(int seq, output int idle);
+    int seen = 0;
+    idle = 0;
+    for (int k = 0; k < 200 && seen == 0; k++) begin
+      @(negedge core_clk);
+      if (is_data_sop(seq)) seen = 1;
+    end
+    for (int k = 1; k < 40; k++) begin
+      @(negedge core_clk);
+      if (tx_valid !== 1'b1) idle++;
+    end
+  endtask
+
   // NAKs of n to n + 3 on four consecutive cycles leave the replay from
   // n + 3 in the fourth replay context. Some 20 to 25 cycles into it, a NAK
   // with a bad FCS and a NAK of the frame 31 beyond the one at the east port
@@ -2893,32 +2926,15 @@ module cowra_llr_tb;
     u_partner.acks_on = 0;
     start_engine();
     for (int trial = 0; trial < 6; trial++) begin
-      int n;
       int last;
       int m;
-      int seen = 0;
-      int idle = 0;
-      while (seq_distance(u_score.oldest, u_score.definite_next) < 130) @(negedge core_clk);
-      n = seq_add(u_score.definite_next, -120 + trial % 3);
-      for (int j = 0; j < 4; j++) u_partner.send_control(seq_add(n, j), 1'b1);
-      last = seq_add(n, 3);
-      for (int k = 0; k < 200 && seen == 0; k++) begin
-        @(negedge core_clk);
-        if (is_data_sop(last)) seen = 1;
-      end
+      int idle;
+      enter_fourth_context(trial % 3, last);
       wait_cycles(19 + trial);
       m = seq_add(last, 50 + trial);
       u_partner.send_control(seq_add(m, 2), 1'b1, 1'b1);
       u_partner.send_control(m, 1'b1);
-      seen = 0;
-      for (int k = 0; k < 200 && seen == 0; k++) begin
-        @(negedge core_clk);
-        if (is_data_sop(m)) seen = 1;
-      end
-      for (int k = 1; k < 40; k++) begin
-        @(negedge core_clk);
-        if (tx_valid !== 1'b1) idle++;
-      end
+      idle_after_replay_sop(m, idle);
       if (idle != 0)
         fail($sformatf("%0d idle cycles in the 40 after the first word of the replay from %0d in the fourth context (spec 8.1)",
                        idle, m));
@@ -2927,6 +2943,53 @@ module cowra_llr_tb;
     u_partner.acks_on = 1;
     wait_engine_idle(80);
     settle("nak_stress fourth replay context");
+  endtask
+
+  // NAKs of n to n + 3 on four consecutive cycles leave the replay from
+  // n + 3 in the fourth replay context. Some 15 cycles into it, two NAKs
+  // whose e have one parity are queued on consecutive cycles, both of one
+  // frame or of two frames two apart, the first 21 to 25 frames beyond the
+  // one at the east port. Each takes a replay context of its own, and both
+  // descriptor reads of rank 1 fall on one bank. The replay from the second
+  // NAK may have no idle cycle after its first word (spec 8.1).
+  //
+  // The odd distance is chosen on purpose. At an even distance the current
+  // RTL leaves one idle cycle there (section 2 of tests/cases/README.rst).
+  task automatic check_fourth_context_pairs();
+    new_script();
+    add_send(1400, 64, 0, 4);
+    u_partner.acks_on = 0;
+    start_engine();
+    for (int trial = 0; trial < 8; trial++) begin
+      int last;
+      int east = -1;
+      int m;
+      int idle;
+      enter_fourth_context(trial % 2, last);
+      wait_cycles(12 + trial);
+
+      // Frame at the east port
+      while (east < 0) begin
+        if (tx_valid === 1'b1 && tx_sop === 1'b1 && field16(tx_data, 12) == ETHERTYPE_LLR
+            && lane(tx_data, 14) == 8'h01)
+          east = field16(tx_data, 16) & 12'hFFF;
+        else @(negedge core_clk);
+      end
+
+      // NAK pair of one parity
+      m = seq_add(east, 21 + 2 * (trial % 3));
+      u_partner.send_control(m, 1'b1);
+      m = seq_add(m, 2 * (trial / 4));
+      u_partner.send_control(m, 1'b1);
+      idle_after_replay_sop(m, idle);
+      if (idle != 0)
+        fail($sformatf("%0d idle cycles in the 40 after the first word of the replay from %0d, the second of two NAKs of one parity in the fourth context's replay (spec 8.1)",
+                       idle, m));
+      free_window();
+    end
+    u_partner.acks_on = 1;
+    wait_engine_idle(80);
+    settle("nak_stress NAK pairs in the fourth replay context");
   endtask
 
   function automatic string parity_name(int parity);
