@@ -54,7 +54,80 @@ The worst path after placement runs from the generator's checkpoint head into
 its next frame index (+30.3 ps). No path of the early FCS check is among the
 worst paths that the placement and tree-stage reports list.
 
-3. What did not run
+3. r35 figures
+==============
+
+Synthesis gave 120,619 cells. The table below compares r35 with r34 up to
+the hold passes.
+
+============================== ================ ================
+Figure                         r34 (338c12f)    r35 (1d200f7)
+============================== ================ ================
+Setup at SS after placement    +30.3 ps         +29.1 ps
+Design area after placement    31,299 um2 (59%) 31,309 um2 (59%)
+Tree stage, before its repair  -75.6 ps         -90.8 ps
+Tree stage, after its repair   +50.0 ps         +49.8 ps
+Design area after the repair   31,810 um2       31,820 um2 (60%)
+Hold buffers io                745              786
+Hold buffers macro             40               44
+Hold buffers cross             10               14
+Hold buffers scan              1,774            1,591
+Hold buffers local             6                10
+Hold at FF after the passes    +5.0 ps          +5.0 ps
+============================== ================ ================
+
+4. r35 global route
+===================
+
+The global route took 2 h 11 min (r33: 31 min). The router took the wide
+rule off 15 clock trunk feeds (r33: 5), with ten more congestion
+iterations after each, and overflowed by 256, again in the band above
+the ring row:
+
+.. code-block:: text
+
+   M6             1168178        411994           35.27%             1 /  1 / 81
+   M7             1182935         97000            8.20%             1 /  1 / 169
+   Total          7086397       2638769           37.24%             3 /  4 / 256
+
+The session was stopped in the setup repair that follows, with the route's
+database written. In the flow of ``906831d`` the route and its repair are
+two stages, and the repair loads the route's guides from the route's
+database. r35's route database was renamed to that stage's name and its
+stamp written by make, since the split left the route's commands as they
+were; only the repair ran again. Loaded that way, the route read the same
+slack as in the session that routed it.
+
+Before its repair the route read -131.4 ps on 199 endpoints at SS
+(-7.75 ns), led by the ring packer's byte offset into its frame offset and
+by the transmit arbiter's ``middle`` register into the enables of 124 leaf
+clock gates (-101.6 ps). Hold at FF read -48.5 ps on 131 endpoints. The
+slew and load repair inserted 1,030 buffers on 485 nets and resized 22
+cells (+0.6% of area). The setup repair resized 62 cells, inserted 3
+buffers and cloned 3 gates, and stopped at the 60% utilization limit at
+-20.3 ps. The incremental routes after both repairs wrote no congestion
+report, and every signal net of the repaired database has guides (a read
+of the database, 134,929 nets).
+
+=========================== ================ ================
+Figure                      Before repair    After repair
+=========================== ================ ================
+Setup at SS, WNS            -131.4 ps        -20.7 ps
+Setup at SS, endpoints      199              3
+Setup at SS, TNS            -7.75 ns         -0.02 ns
+Hold at FF, WNS             -48.5 ps         -53.6 ps
+Hold at FF, endpoints       131              158
+Hold at SS, WNS             -                -35.5 ps (3)
+Design area                 31,820 um2 (1)   32,251 um2 (61%)
+=========================== ================ ================
+
+(1) After the tree stage's repair.
+
+The three endpoints left all start at ``u_tx_arbiter.middle``: the link
+control word's pending flag of the receive decoder (-20.7 ps), a restore
+index of the generator (-0.4 ps) and a scan lockup latch (0.0 ps).
+
+5. What did not run
 ===================
 
 r34 was stopped 47 minutes into its global route, in its congestion

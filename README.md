@@ -19,7 +19,7 @@ the upper power straps in brown.
 The targets of the specification against what has been measured are listed
 below. A dash means that no run has measured it yet. The run of each figure
 is listed in `runs/README.rst` with its commit. The bench, mutant and
-coverage figures are those of commit `797a844` (RTL of `1d200f7`), and the
+coverage figures are those of commit `4bf45d5` (RTL of `1d200f7`), and the
 cell count is that of r35, which runs that RTL. The layout figures come
 from r33 (RTL of `1bb3dd2`) where it has measured them, and otherwise from
 routed runs of earlier RTL (see Status).
@@ -41,8 +41,8 @@ routed runs of earlier RTL (see Status).
 | SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 |
 | Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 |
 | Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20); the survivors are in `tests/cases/README.rst`, section 4, except that of `replay_context.sv` line 80, which the bench caught before the mend of `338c12f` and no longer does | `signoff run --only lock,design,bench,coverage,mutants` at commit `797a844` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | the same run at commit `797a844` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30, one more set aside), 80% (16 of 20); the survivors are in `tests/cases/README.rst`, section 4 | `signoff run` of `make ci` (function: lock, design, bench, coverage, mutants) on a clean clone of commit `4bf45d5` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | the same run at commit `4bf45d5` |
 | Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32, r33) | r18, r24, r32, r33 |
 | Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 120,619 with TRIGGER_SLOTS = 8 (119,393 in r33, 116,746 in r32) | synthesis of r35 |
 
