@@ -193,11 +193,13 @@ export ROUTING_ADJUSTMENT_UPPER = 0.10
 export ROUTING_ITERATIONS      = 10
 export GRT_SETUP_REPAIR        = 1
 export DETAIL_ROUTE_ITERATIONS = 64
-# The router grew to 46 GB of the machine's 47 on 12 threads. Its memory
-# follows the area routed, not the thread count (24 GB at a fifth of the
-# first iteration on 8 threads as on 12), and jemalloc keeps 7% less than
-# glibc's allocator there.
-export DETAIL_ROUTE_THREADS    = 8
+# The router's memory follows the area routed, not the thread count. On
+# r35, 14 threads gave the same violation counts as 8, twice as fast, at a
+# peak of 45.9 GB against 44.4 GB in the first iteration, with jemalloc,
+# which keeps 7% less than glibc's allocator there. The route after the
+# repairs peaked at 45 GB on 8 threads (r33) and keeps them.
+export DETAIL_ROUTE_THREADS    = 14
+export ECO_ROUTE_THREADS       = 8
 export DETAIL_ROUTE_ALLOCATOR  = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 export FILL_CELLS              = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                    DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \

@@ -3,7 +3,7 @@
 # ==============================================================================
 source flow/setup.tcl
 read_db $::env(STAGE_DIR)/$::env(ECO_INPUT).odb
-set_thread_count $::env(DETAIL_ROUTE_THREADS)
+set_thread_count $::env(ECO_ROUTE_THREADS)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)

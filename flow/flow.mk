@@ -230,7 +230,7 @@ endef
 $(foreach index,1 2 3 4 5,$(eval $(call eco_pass,$(word $(index),$(HOLD_CAUSES)),$(word $(index),$(ECO_STAGES)))))
 
 $(BUILD_DIR)/5_4_eco_route.sha: $(BUILD_DIR)/$(ECO_LAST).odb FORCE
-	$(call stamp,$(BUILD_DIR)/$(ECO_LAST).odb flow/setup.tcl flow/eco_route.tcl,$(DRT_VARS) ECO_FULL_ROUTE_PCT ECO_ROUTE_MALLOC_CONF)
+	$(call stamp,$(BUILD_DIR)/$(ECO_LAST).odb flow/setup.tcl flow/eco_route.tcl,$(DRT_VARS) ECO_FULL_ROUTE_PCT ECO_ROUTE_MALLOC_CONF ECO_ROUTE_THREADS)
 
 # The router can stop on a pin that it finds no access to (DRT-1231), on a
 # net that no repair changed. Each of the next two tries also routes the

@@ -127,9 +127,42 @@ The three endpoints left all start at ``u_tx_arbiter.middle``: the link
 control word's pending flag of the receive decoder (-20.7 ps), a restore
 index of the generator (-0.4 ps) and a scan lockup latch (0.0 ps).
 
-5. What did not run
+5. r35 detailed route
+=====================
+
+The detailed route first ran on 8 threads. Its first iteration overlapped
+a landing check of about an hour on 4 threads, and its second ran alone.
+Both were much slower than r33's and left more violations:
+
+========== ================= ================= =================
+Iteration  r33, 8 threads    r35, 8 threads    r35, 14 threads
+========== ================= ================= =================
+0          67,690, 31 min    99,673, 84 min    99,673, 40 min
+1          22,772, 42 min    41,034, 99 min    41,034, 59 min
+========== ================= ================= =================
+
+The router's memory rises and falls with each batch of its iteration, and
+the first iteration peaked at 44.4 GB on 8 threads. Since the route had
+no room to end in the session, it was started again on 14 threads after its
+second iteration, to measure the gain. Every progress line gave the same
+violation count as on 8 threads, the first iteration took half the time,
+and it peaked at 45.9 GB of the machine's 48.3 GB (46.1 GB in the
+second iteration). The flow of this
+record's commit routes on 14 threads and keeps the route after the
+repairs, which peaked at 45 GB on 8 threads in r33, on 8.
+
+The violations were not located, since the router writes its report every
+fifth iteration and neither start reached one. Which part of the die holds
+them, and why this placement routes slower than r33's, is not known.
+
+6. What did not run
+
 ===================
 
 r34 was stopped 47 minutes into its global route, in its congestion
-iterations, so it has no routed figures. r35's figures follow in this record
-as its stages complete.
+iterations, so it has no routed figures. r35's detailed route on 14 threads
+was stopped in its third iteration, past 40% of it (39,914 violations), so r35 has no routed
+database. Its global route and repair are kept (``5_1_grt.odb``), and the
+route starts again from them. The repairs after routing, the route of their
+nets, the final database, the hand-off views, the project's own checks of
+the final design and ``signoff run`` have not run on r35.

@@ -74,8 +74,21 @@ and the repairs after routing took setup to 0.0 ps and hold at FF to
 placement. The route of the changed nets did not finish, and the databases
 were then lost with the machine that held them, so r33 has no final
 database. r34 ran the RTL of `338c12f` up to its global route and was
-stopped there for the last mend, and r35 runs the RTL of `1d200f7` from
-synthesis (`runs/r34_rtl_mends.rst`). Neither has a routed figure yet.
+stopped there for the last mend.
+
+r35 runs the RTL of `1d200f7` (`runs/r34_rtl_mends.rst`). After its global
+route and the setup repair on its parasitics, setup at SS read -20.7 ps on
+3 endpoints, all from the transmit arbiter's `middle` register, and hold at
+FF -53.6 ps on 158 endpoints, at 61% utilization with the route overflowed
+by 256. Its detailed route is much slower than r33's: on 8 threads the
+first iteration took 1 h 24 min and left 99,673 violations (r33: 31 min,
+67,690), and the second 1 h 39 min and 41,034 (r33: 42 min, 22,772), at a
+peak of 44.6 GB. Started again on 14 threads, it gave the same counts in
+40 and 59 minutes at a peak of 46.1 GB, so the flow now routes on 14
+threads. That start was stopped in its third iteration, past 40% of it
+(39,914 violations).
+No stage after the detailed route has run, so r35 has no routed timing,
+hold or sign-off figure yet.
 
 The run before it, r32 of the RTL of `ad6d3c3` (`runs/r32_route.rst`), has
 no final database either. The route of its changed nets stopped on a pin
