@@ -136,6 +136,7 @@ module cowra_llr #(
     logic [11:0]  free_seq;
     logic [15:0]  free_pointer;
     logic [127:0] credit_available;
+    logic [127:0] credit_restored;
     logic         replay_commit;
     logic         charge_valid;
     logic [2:0]   charge_class;
@@ -382,6 +383,7 @@ module cowra_llr #(
         .free_seq          (free_seq),
         .free_pointer      (free_pointer),
         .credit_available  (credit_available),
+        .credit_restored   (credit_restored),
         .replay_commit     (replay_commit),
         .charge_valid      (charge_valid),
         .charge_class      (charge_class),
@@ -466,6 +468,7 @@ module cowra_llr #(
         .free_seq            (free_seq),
         .free_pointer        (free_pointer),
         .credit_available    (credit_available),
+        .credit_restored     (credit_restored),
         .replay_commit       (replay_commit),
         .enter_ready_next    (enter_ready_next),
         .enter_valid         (enter_valid),

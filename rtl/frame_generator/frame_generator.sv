@@ -51,6 +51,7 @@ module frame_generator
     input  logic [11:0]  free_seq,
     input  logic [15:0]  free_pointer,
     input  logic [127:0] credit_available,
+    input  logic [127:0] credit_restored,
     input  logic         replay_commit,
     output logic         charge_valid,
     output logic [2:0]   charge_class,
@@ -368,7 +369,6 @@ module frame_generator
     logic [7:0]  started_loaded;
     logic [2:0]  restore_class;
     logic [15:0] available_restore;
-    logic [7:0]  pending_restore;
     logic        credit_fits_restore;
     logic        credit_gated;
     logic        credit_room;
@@ -427,13 +427,13 @@ module frame_generator
     assign credit_fits_held   = credit_covers(available_held, record.units, pending_held, 8'd0);
     assign credit_fits_loaded = credit_covers(available_loaded, record_next.units, pending_loaded, started_loaded);
 
-    // The returned totals can fall, so the credit flag of a restored frame
-    // is loaded at the restore from its checkpoint, as for any other record.
-    // No frame starts in that cycle.
+    // The credit flag of a restored frame is loaded at the restore from the
+    // restored credit, which is returned less the committed totals. The
+    // available credit of that cycle still holds the charges of the cut
+    // frames, the restored frame's own included, and would start it late.
     assign restore_class       = checkpoint_restore.frame.class_id;
-    assign available_restore   = credit_available[16*restore_class +: 16];
-    assign pending_restore     = (charge_valid && charge_class_hot[restore_class]) ? charge_units : 8'd0;
-    assign credit_fits_restore = credit_covers(available_restore, checkpoint_restore.frame.units, pending_restore, 8'd0);
+    assign available_restore   = credit_restored[16*restore_class +: 16];
+    assign credit_fits_restore = credit_covers(available_restore, checkpoint_restore.frame.units, 8'd0, 8'd0);
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -29,6 +29,7 @@ module retry_controller (
     output logic [11:0]  free_seq,
     output logic [15:0]  free_pointer,
     output logic [127:0] credit_available,
+    output logic [127:0] credit_restored,
     output logic         replay_commit,
     output logic         enter_ready_next,
 
@@ -930,6 +931,12 @@ module retry_controller (
     end
 
     assign credit_available = available;
+
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            credit_restored[16*c +: 16] = available_restored[c];
+        end
+    end
     assign credit_returned  = returned;
     assign credit_consumed  = consumed;
 

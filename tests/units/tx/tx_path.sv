@@ -97,6 +97,7 @@ module tx_path (
     logic [11:0]  free_seq;
     logic [15:0]  free_pointer;
     logic [127:0] credit_available;
+    logic [127:0] credit_restored;
     logic         replay_commit;
     logic         charge_valid;
     logic [2:0]   charge_class;
@@ -196,6 +197,7 @@ module tx_path (
         .free_seq          (free_seq),
         .free_pointer      (free_pointer),
         .credit_available  (credit_available),
+        .credit_restored   (credit_restored),
         .replay_commit     (replay_commit),
         .charge_valid      (charge_valid),
         .charge_class      (charge_class),
@@ -280,6 +282,7 @@ module tx_path (
         .free_seq            (free_seq),
         .free_pointer        (free_pointer),
         .credit_available    (credit_available),
+        .credit_restored     (credit_restored),
         .replay_commit       (replay_commit),
         .enter_ready_next    (enter_ready_next),
         .enter_valid         (enter_valid),
