@@ -51,7 +51,9 @@ module frame_generator
     input  logic [11:0]  free_seq,
     input  logic [15:0]  free_pointer,
     input  logic [127:0] credit_available,
-    input  logic [127:0] credit_restored,
+    input  logic [127:0] credit_restored_held,
+    input  logic [127:0] credit_restored_update,
+    input  logic         credit_update,
     input  logic         replay_commit,
     output logic         charge_valid,
     output logic [2:0]   charge_class,
@@ -368,7 +370,10 @@ module frame_generator
     logic [7:0]  pending_loaded;
     logic [7:0]  started_loaded;
     logic [2:0]  restore_class;
-    logic [15:0] available_restore;
+    logic [15:0] restore_held;
+    logic [15:0] restore_update;
+    logic        fits_restore_held;
+    logic        fits_restore_update;
     logic        credit_fits_restore;
     logic        credit_gated;
     logic        credit_room;
@@ -431,9 +436,14 @@ module frame_generator
     // restored credit, which is returned less the committed totals. The
     // available credit of that cycle still holds the charges of the cut
     // frames, the restored frame's own included, and would start it late.
+    // A control frame in the same cycle selects the restored credit from
+    // its totals, after the compare.
     assign restore_class       = checkpoint_restore.frame.class_id;
-    assign available_restore   = credit_restored[16*restore_class +: 16];
-    assign credit_fits_restore = credit_covers(available_restore, checkpoint_restore.frame.units, 8'd0, 8'd0);
+    assign restore_held        = credit_restored_held[16*restore_class +: 16];
+    assign restore_update      = credit_restored_update[16*restore_class +: 16];
+    assign fits_restore_held   = credit_covers(restore_held, checkpoint_restore.frame.units, 8'd0, 8'd0);
+    assign fits_restore_update = credit_covers(restore_update, checkpoint_restore.frame.units, 8'd0, 8'd0);
+    assign credit_fits_restore = credit_update ? fits_restore_update : fits_restore_held;
 
     always_ff @(posedge clk) begin
         if (rst) begin

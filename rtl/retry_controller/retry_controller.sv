@@ -29,7 +29,8 @@ module retry_controller (
     output logic [11:0]  free_seq,
     output logic [15:0]  free_pointer,
     output logic [127:0] credit_available,
-    output logic [127:0] credit_restored,
+    output logic [127:0] credit_restored_held,
+    output logic [127:0] credit_restored_update,
     output logic         replay_commit,
     output logic         enter_ready_next,
 
@@ -857,6 +858,8 @@ module retry_controller (
     logic [7:0][15:0] available_uncharged;
     logic [7:0][15:0] available_with_charge;
     logic [7:0][15:0] available_charged;
+    logic [7:0][15:0] restored_held;
+    logic [7:0][15:0] restored_update;
     logic [7:0][15:0] available_restored;
     logic [7:0][15:0] available;
     logic [7:0]       enter_units;
@@ -895,7 +898,9 @@ module retry_controller (
             available_uncharged[c]   = returned_next[c] - consumed[c];
             available_with_charge[c] = returned_next[c] - consumed[c] - {8'd0, charge_units};
             available_charged[c]     = charge_hit[c] ? available_with_charge[c] : available_uncharged[c];
-            available_restored[c]    = returned_next[c] - committed_total[c];
+            restored_held[c]         = returned[c] - committed_total[c];
+            restored_update[c]       = ctl_credit[16*c +: 16] - committed_total[c];
+            available_restored[c]    = ctl_valid ? restored_update[c] : restored_held[c];
         end
     end
 
@@ -932,9 +937,13 @@ module retry_controller (
 
     assign credit_available = available;
 
+    // Both restored differences go to the generator, and a control frame in
+    // the commit cycle picks one there after the class compare, which keeps
+    // the wide fanout of ctl_valid off the subtractors.
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            credit_restored[16*c +: 16] = available_restored[c];
+            credit_restored_held[16*c +: 16]   = restored_held[c];
+            credit_restored_update[16*c +: 16] = restored_update[c];
         end
     end
     assign credit_returned  = returned;
