@@ -54,6 +54,9 @@ module frame_generator
     input  logic [127:0] credit_restored_held,
     input  logic [127:0] credit_restored_update,
     input  logic         credit_update,
+    input  logic         committed_pending,
+    input  logic [2:0]   committed_pending_class,
+    input  logic [7:0]   committed_pending_units,
     input  logic         replay_commit,
     output logic         charge_valid,
     output logic [2:0]   charge_class,
@@ -374,6 +377,7 @@ module frame_generator
     logic [15:0] restore_update;
     logic        fits_restore_held;
     logic        fits_restore_update;
+    logic [7:0]  pending_restore;
     logic        credit_fits_restore;
     logic        credit_gated;
     logic        credit_room;
@@ -436,13 +440,15 @@ module frame_generator
     // restored credit, which is returned less the committed totals. The
     // available credit of that cycle still holds the charges of the cut
     // frames, the restored frame's own included, and would start it late.
-    // A control frame in the same cycle selects the restored credit from
-    // its totals, after the compare.
+    // The frame that entered in the cycle before is not yet in the restored
+    // credit and is added to the units needed, and a control frame in the
+    // same cycle selects the restored credit from its totals.
     assign restore_class       = checkpoint_restore.frame.class_id;
     assign restore_held        = credit_restored_held[16*restore_class +: 16];
     assign restore_update      = credit_restored_update[16*restore_class +: 16];
-    assign fits_restore_held   = credit_covers(restore_held, checkpoint_restore.frame.units, 8'd0, 8'd0);
-    assign fits_restore_update = credit_covers(restore_update, checkpoint_restore.frame.units, 8'd0, 8'd0);
+    assign pending_restore     = (committed_pending && (committed_pending_class == restore_class)) ? committed_pending_units : 8'd0;
+    assign fits_restore_held   = credit_covers(restore_held, checkpoint_restore.frame.units, pending_restore, 8'd0);
+    assign fits_restore_update = credit_covers(restore_update, checkpoint_restore.frame.units, pending_restore, 8'd0);
     assign credit_fits_restore = credit_update ? fits_restore_update : fits_restore_held;
 
     always_ff @(posedge clk) begin

@@ -18,6 +18,7 @@ module retry_controller (
     input  logic [11:0]  ctl_expect,
     input  logic         ctl_nak,
     input  logic [127:0] ctl_credit,
+    input  logic [127:0] ctl_credit_next,
 
     input  logic [19:0]  ack_timeout,
 
@@ -31,6 +32,9 @@ module retry_controller (
     output logic [127:0] credit_available,
     output logic [127:0] credit_restored_held,
     output logic [127:0] credit_restored_update,
+    output logic         committed_pending,
+    output logic [2:0]   committed_pending_class,
+    output logic [7:0]   committed_pending_units,
     output logic         replay_commit,
     output logic         enter_ready_next,
 
@@ -860,6 +864,7 @@ module retry_controller (
     logic [7:0][15:0] available_charged;
     logic [7:0][15:0] restored_held;
     logic [7:0][15:0] restored_update;
+    logic [7:0][15:0] restored_update_next;
     logic [7:0][15:0] available_restored;
     logic [7:0][15:0] available;
     logic [7:0]       enter_units;
@@ -898,9 +903,8 @@ module retry_controller (
             available_uncharged[c]   = returned_next[c] - consumed[c];
             available_with_charge[c] = returned_next[c] - consumed[c] - {8'd0, charge_units};
             available_charged[c]     = charge_hit[c] ? available_with_charge[c] : available_uncharged[c];
-            restored_held[c]         = returned[c] - committed_total[c];
-            restored_update[c]       = ctl_credit[16*c +: 16] - committed_total[c];
-            available_restored[c]    = ctl_valid ? restored_update[c] : restored_held[c];
+            available_restored[c]    = returned_next[c] - committed_total[c];
+            restored_update_next[c]  = ctl_credit_next[16*c +: 16] - committed_total[c];
         end
     end
 
@@ -915,6 +919,8 @@ module retry_controller (
             consumed           <= '0;
             consumed_committed <= '0;
             available          <= '0;
+            restored_held      <= '0;
+            restored_update    <= '0;
             restore_held       <= 1'b0;
             enter_held         <= 1'b0;
             enter_held_class   <= 3'd0;
@@ -922,6 +928,8 @@ module retry_controller (
         end else begin
             returned         <= returned_next;
             consumed         <= consumed_next;
+            restored_held    <= available_restored;
+            restored_update  <= restored_update_next;
             restore_held     <= restore;
             enter_held       <= enter_valid;
             enter_held_class <= enter_class;
@@ -937,15 +945,21 @@ module retry_controller (
 
     assign credit_available = available;
 
-    // Both restored differences go to the generator, and a control frame in
-    // the commit cycle picks one there after the class compare, which keeps
-    // the wide fanout of ctl_valid off the subtractors.
+    // The restored credit for the generator's flag, taken from registers.
+    // Both differences lack the frame that entered in the cycle before,
+    // which goes with them as a pending charge, and a control frame in the
+    // commit cycle picks the second after the generator's compare. This
+    // keeps the adders and the wide fanout of ctl_valid off that flag.
     always_comb begin
         for (int c = 0; c < 8; c++) begin
             credit_restored_held[16*c +: 16]   = restored_held[c];
             credit_restored_update[16*c +: 16] = restored_update[c];
         end
     end
+
+    assign committed_pending       = enter_held;
+    assign committed_pending_class = enter_held_class;
+    assign committed_pending_units = enter_held_units;
     assign credit_returned  = returned;
     assign credit_consumed  = consumed;
 

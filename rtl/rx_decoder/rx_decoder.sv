@@ -25,6 +25,7 @@ module rx_decoder (
   output logic [11:0]  ctl_expect,
   output logic         ctl_nak,
   output logic [127:0] ctl_credit,
+  output logic [127:0] ctl_credit_next,
 
   output logic         pause_valid,
   output logic [15:0]  pause_quanta,
@@ -347,8 +348,9 @@ module rx_decoder (
     ctl_credit   <= stage3_credit;
   end
 
-  assign ctl_expect   = result_field[11:0];
-  assign pause_quanta = result_field;
+  assign ctl_expect      = result_field[11:0];
+  assign ctl_credit_next = stage3_credit;
+  assign pause_quanta    = result_field;
 
   // ---------------------------------------------------------------------------
   // Statistics increments

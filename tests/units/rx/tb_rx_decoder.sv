@@ -28,6 +28,8 @@ module tb_rx_decoder;
   logic [11:0]  ctl_expect;
   logic         ctl_nak;
   logic [127:0] ctl_credit;
+  logic [127:0] ctl_credit_next;
+  logic [127:0] credit_next_last;
   logic         pause_valid;
   logic [15:0]  pause_quanta;
   logic         lcw_pending;
@@ -656,7 +658,9 @@ module tb_rx_decoder;
       check("ctl_expect", 256'(ctl_expect), 256'(result.field[11:0]), cycle);
       check("ctl_nak", 256'(ctl_nak), 256'(result.nak), cycle);
       check("ctl_credit", 256'(ctl_credit), 256'(result.credits), cycle);
+      check("ctl_credit_next a cycle ahead", 256'(credit_next_last), 256'(result.credits), cycle);
     end
+    credit_next_last = ctl_credit_next;
     check("pause_valid", 256'(pause_valid), 256'(result.pause_good), cycle);
     if (result.pause_good) begin
       check("pause_quanta", 256'(pause_quanta), 256'(result.field), cycle);
