@@ -109,7 +109,10 @@ export ROUTE_SETUP_MARGIN_PS = 0
 export SLEW_MARGIN_PCT      = 20
 export CAP_MARGIN_PCT       = 20
 export REPAIR_TNS_PCT       = 100
-export MAX_UTILIZATION      = 60
+# r35's tree stage ended at 59.8% and its repair after global routing
+# stopped at 60% (RSZ-0025) at -20.3 ps. r36, 0.4% larger, reached 60% in
+# its tree stage 56 ps short of the margin.
+export MAX_UTILIZATION      = 62
 
 # ------------------------------------------------------------------------------
 # Scan enable tree
