@@ -344,9 +344,9 @@ therefore starts at the earliest in the cycle after the one in which those
 show the room or the units, and a returned total that falls is applied one
 cycle late. A change of ``CREDIT_ENABLE`` applies at once. At a restore
 (section 4.4) the credit register is loaded from the class and units of the
-restored frame's checkpoint, against the available credit and a charge still
-in flight, and the window and ring registers are set, because that frame had
-room when it first started.
+restored frame's checkpoint, against the restored available credit (returned
+less the consumed totals of the checkpoint), and the window and ring
+registers are set, because that frame had room when it first started.
 
 The generator keeps two template registers, A and B. A frame uses the
 register that holds its template. A template that neither holds is loaded

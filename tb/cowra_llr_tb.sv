@@ -47,6 +47,7 @@ module cowra_llr_tb;
   logic         ring_out_valid;
   logic [15:0]  scan_out;
   int           ack_limit;
+  logic [127:0] consumed_totals;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -185,40 +186,42 @@ module cowra_llr_tb;
   );
 
   link_partner u_partner (
-    .core_clk  (core_clk),
-    .cycle     (cycle),
-    .ack_limit (ack_limit),
-    .rx_data   (rx_data),
-    .rx_valid  (rx_valid),
-    .rx_sop    (rx_sop),
-    .rx_eop    (rx_eop),
-    .rx_empty  (rx_empty),
-    .rx_error  (rx_error),
-    .tx_data   (tx_data),
-    .tx_valid  (tx_valid),
-    .tx_sop    (tx_sop),
-    .tx_eop    (tx_eop),
-    .tx_empty  (tx_empty),
-    .tx_error  (tx_error)
+    .core_clk        (core_clk),
+    .cycle           (cycle),
+    .ack_limit       (ack_limit),
+    .consumed_totals (consumed_totals),
+    .rx_data         (rx_data),
+    .rx_valid        (rx_valid),
+    .rx_sop          (rx_sop),
+    .rx_eop          (rx_eop),
+    .rx_empty        (rx_empty),
+    .rx_error        (rx_error),
+    .tx_data         (tx_data),
+    .tx_valid        (tx_valid),
+    .tx_sop          (tx_sop),
+    .tx_eop          (tx_eop),
+    .tx_empty        (tx_empty),
+    .tx_error        (tx_error)
   );
 
   scoreboard u_score (
-    .core_clk   (core_clk),
-    .cycle      (cycle),
-    .core_rst_n (core_rst_n),
-    .rx_data    (rx_data),
-    .rx_valid   (rx_valid),
-    .rx_sop     (rx_sop),
-    .rx_eop     (rx_eop),
-    .rx_empty   (rx_empty),
-    .rx_error   (rx_error),
-    .tx_data    (tx_data),
-    .tx_valid   (tx_valid),
-    .tx_sop     (tx_sop),
-    .tx_eop     (tx_eop),
-    .tx_empty   (tx_empty),
-    .tx_error   (tx_error),
-    .ack_limit  (ack_limit)
+    .core_clk        (core_clk),
+    .cycle           (cycle),
+    .core_rst_n      (core_rst_n),
+    .rx_data         (rx_data),
+    .rx_valid        (rx_valid),
+    .rx_sop          (rx_sop),
+    .rx_eop          (rx_eop),
+    .rx_empty        (rx_empty),
+    .rx_error        (rx_error),
+    .tx_data         (tx_data),
+    .tx_valid        (tx_valid),
+    .tx_sop          (tx_sop),
+    .tx_eop          (tx_eop),
+    .tx_empty        (tx_empty),
+    .tx_error        (tx_error),
+    .ack_limit       (ack_limit),
+    .consumed_totals (consumed_totals)
   );
 
   // ===========================================================================
@@ -1261,6 +1264,7 @@ module cowra_llr_tb;
     settle("cut short");
     check_one_word_replay(1'b0);
     check_one_word_replay(1'b1);
+    check_one_word_replay(1'b1, 1'b1);
 
     check_stats("cut");
     check_window("cut");
@@ -1272,21 +1276,37 @@ module cowra_llr_tb;
   // A SEND of each length under a LOOP keeps the two alternating. The cut
   // frame starts again with one idle cycle after the replayed word, whether
   // or not class 0 has its credit check on (spec 5.5).
-  task automatic check_one_word_replay(bit credit_check);
-    string what = "one-word replay";
+  //
+  // With short_credit, the partner holds 25 units of class 0 and returns
+  // the units started east plus 25 as each new frame starts. No frame waits
+  // for credit, but at the commit the available credit still holds the
+  // charge of the cut frame and is short of its 16 units. The restore must
+  // not wait on it (spec 5.3, 5.5).
+  task automatic check_one_word_replay(bit credit_check, bit short_credit = 0);
+    string       what = "one-word replay";
+    int          buffer = short_credit ? 25 : 20000;
+    int          trials = credit_check && !short_credit ? 4 : 8;
     logic [31:0] credit;
+    logic [63:0] stall;
+    logic [63:0] stall_start;
 
-    // Credit 20,000 units above the units consumed, so that no frame waits
+    // Partner credit ahead of every frame
     if (credit_check) begin
-      what = "one-word replay with the credit check on";
-      u_partner.credit_ahead[0] = 20000;
+      if (short_credit) begin
+        what = "one-word replay with 25 units of credit";
+        u_partner.credit_buffer[0] = buffer;
+      end else begin
+        what = "one-word replay with the credit check on";
+        u_partner.credit_ahead[0] = buffer;
+      end
       u_partner.send_control(u_partner.expected, 1'b0);
       wait_cycles(40);
       set_register(REG_CREDIT_EN, 32'h01);
       ring_sync();
+      read_stat_now(STAT_CREDIT_STALL, stall_start);
     end
 
-    for (int trial = 0; trial < (credit_check ? 4 : 8); trial++) begin
+    for (int trial = 0; trial < trials; trial++) begin
       int lead = 1 + trial % 2;
       int n = 16 + 2 * (trial / 2);
       int first_seq;
@@ -1308,6 +1328,13 @@ module cowra_llr_tb;
       while (u_score.first_sop_cycle[n - 2] < 0) @(negedge core_clk);
       period = u_score.first_sop_cycle[n - 2] - u_score.first_sop_cycle[n - 4];
       nak_cycle = u_score.first_sop_cycle[n - 2] + period - lead;
+
+      // Last credit word 2 cycles ahead of the NAK, with the same totals
+      if (short_credit) begin
+        while (int'(cycle) < nak_cycle - 3) @(posedge core_clk);
+        u_partner.send_control(u_partner.acked, 1'b0);
+      end
+
       while (int'(cycle) < nak_cycle - 1) @(posedge core_clk);
       u_partner.expected = seq_add(first_seq, n);
       u_partner.send_control(seq_add(first_seq, n), 1'b1);
@@ -1320,23 +1347,36 @@ module cowra_llr_tb;
       end
       if (replayed < 0)
         fail($sformatf("bench: %s, trial %0d: frame %0d not replayed", what, trial, n));
-      if (replayed >= 0 && !(resumed == replayed + 2 && is_data_sop(seq_add(first_seq, n + 1))))
-        fail($sformatf("%s, trial %0d: frame %0d again %0d cycles after the replayed word, expected 2 (spec 5.5)",
-                       what, trial, n + 1, resumed - replayed));
+      else if (resumed < 0)
+        fail($sformatf("%s, trial %0d: nothing east within 40 cycles of the replayed word at cycle %0d (spec 5.5)",
+                       what, trial, replayed));
+      else if (!is_data_sop(seq_add(first_seq, n + 1)))
+        fail($sformatf("%s, trial %0d: word at cycle %0d after the replayed word at %0d is not frame %0d (spec 5.5)",
+                       what, trial, resumed, replayed, n + 1));
+      else if (resumed != replayed + 2)
+        fail($sformatf("%s, trial %0d: NAK at cycle %0d, frame %0d replayed at %0d, frame %0d again at %0d, expected %0d (spec 5.5)",
+                       what, trial, nak_cycle, n, replayed, n + 1, resumed, replayed + 2));
       wait_engine_idle(50);
       u_partner.send_control(u_partner.expected, 1'b1);
       wait_cycles(100);
       settle($sformatf("cut %s, trial %0d", what, trial));
     end
 
-    // Returned total 20,000 units above the consumed one at rest
+    // Returned total the partner's margin above the consumed one at rest
     if (credit_check) begin
       read_now(REG_TX_CREDIT, credit);
-      if (credit[15:0] - credit[31:16] != 16'd20000)
-        fail($sformatf("bench: %s: class 0 returned %0d consumed %0d at rest, not 20,000 apart", what, credit[15:0],
-                       credit[31:16]));
+      if (credit[15:0] - credit[31:16] != 16'(buffer))
+        fail($sformatf("bench: %s: class 0 returned %0d consumed %0d at rest, not %0d apart", what, credit[15:0],
+                       credit[31:16], buffer));
+      read_stat_now(STAT_CREDIT_STALL, stall);
+      if (stall != stall_start) begin
+        fail($sformatf("%s: credit_stall_cycles grew by %0d with credit ahead of every frame (spec 5.3, 9)", what,
+                       stall - stall_start));
+        u_score.bump(STAT_CREDIT_STALL, stall - stall_start);
+      end
       set_register(REG_CREDIT_EN, 32'h0);
-      u_partner.credit_ahead[0] = -1;
+      u_partner.credit_ahead[0]  = -1;
+      u_partner.credit_buffer[0] = -1;
     end
   endtask
 

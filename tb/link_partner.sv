@@ -8,6 +8,7 @@ module link_partner (
   input  logic         core_clk,
   input  int unsigned  cycle,
   input  int           ack_limit,
+  input  logic [127:0] consumed_totals,
   output logic [511:0] rx_data,
   output logic         rx_valid,
   output logic         rx_sop,
@@ -43,6 +44,7 @@ module link_partner (
   int          ack_period      = 0;   // cycles between automatic words
   bit          credits_on      = 1;   // accepted units are returned at once
   int          credit_ahead[8];       // returned total this many units above the units sent, -1 off
+  int          credit_buffer[8];      // returned total this many units above the units started, -1 off
   bit          follow_naks     = 1;   // rewind the partner's own sequence on a NAK from the port
   int          nak_every       = 0;   // NAK an accepted frame every N accepted frames
   int          nak_parity      = -1;  // parity of the NAKed sequence number, -1 for either
@@ -62,6 +64,7 @@ module link_partner (
   logic [15:0] credit_sent[8];        // units of DATA frames, each counted when first seen whole
   int          sent_next       = 0;
   logic [127:0] last_totals    = '0;
+  logic [127:0] consumed_seen  = '0;
   int          last_control    = -1000;
   int          accepted_count  = 0;
   int          accepted_since_nak = 0;
@@ -85,8 +88,16 @@ module link_partner (
   function automatic logic [127:0] totals();
     logic [127:0] t;
     for (int c = 0; c < 8; c++)
-      t[16 * c +: 16] = credit_ahead[c] >= 0 ? credit_sent[c] + 16'(credit_ahead[c]) : credit_base[c] + credit_drained[c];
+      if (credit_buffer[c] >= 0) t[16 * c +: 16] = consumed_totals[16 * c +: 16] + 16'(credit_buffer[c]);
+      else if (credit_ahead[c] >= 0) t[16 * c +: 16] = credit_sent[c] + 16'(credit_ahead[c]);
+      else t[16 * c +: 16] = credit_base[c] + credit_drained[c];
     return t;
+  endfunction
+
+  function automatic bit buffer_limited();
+    for (int c = 0; c < 8; c++)
+      if (credit_buffer[c] >= 0) return 1;
+    return 0;
   endfunction
 
   task automatic reset_state();
@@ -98,6 +109,7 @@ module link_partner (
       credit_sent[c]    = 0;
     end
     sent_next = 0;
+    consumed_seen = '0;
     frame_queue.delete();
     frame_requests.delete();
     control_queue.delete();
@@ -255,6 +267,13 @@ module link_partner (
       nak_at = -1;
       return;
     end
+    // A partner with a small buffer tops its credit up as each new frame
+    // starts east. The ACK part repeats the last one, so it moves nothing.
+    if (buffer_limited() && consumed_totals != consumed_seen) begin
+      consumed_seen = consumed_totals;
+      send_control(acked, 1'b0);
+      return;
+    end
     // NAK a received frame that the port surely holds, latest first
     if (nak_every > 0 && accepted_since_nak >= nak_every && control_queue.size() == 0) begin
       int limit = seq_distance(acked, expected) < seq_distance(acked, ack_limit) ? expected : ack_limit;
@@ -373,6 +392,7 @@ module link_partner (
       credit_drained[c] = 0;
       credit_sent[c]    = 0;
       credit_ahead[c]   = -1;
+      credit_buffer[c]  = -1;
     end
     rx_valid = 1'b0;
     rx_data  = '0;

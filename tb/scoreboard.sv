@@ -20,7 +20,8 @@ module scoreboard (
   input  logic         tx_eop,
   input  logic [5:0]   tx_empty,
   input  logic         tx_error,
-  output int           ack_limit
+  output int           ack_limit,
+  output logic [127:0] consumed_totals
 );
 
   import bench_pkg::*;
@@ -153,6 +154,8 @@ module scoreboard (
   int          previous_timer_low  = 0;
   int          previous_timer_high = 0;
   int          oldest_moved  = -100;
+
+  for (genvar c = 0; c < 8; c++) assign consumed_totals[16 * c +: 16] = consumed[c];
 
   function automatic bit seq_ahead(int reference, int a, int b);
     return seq_distance(reference, a) > seq_distance(reference, b);
