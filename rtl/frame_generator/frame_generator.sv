@@ -378,6 +378,15 @@ module frame_generator
     logic        fits_restore_held;
     logic        fits_restore_update;
     logic [7:0]  pending_restore;
+    logic [2:0]  head_class;
+    logic [7:0]  head_units;
+    logic [2:0]  head_following;
+    logic [2:0]  head_class_staying;
+    logic [7:0]  head_units_staying;
+    logic [2:0]  head_class_moving;
+    logic [7:0]  head_units_moving;
+    logic [2:0]  head_class_cleared;
+    logic [7:0]  head_units_cleared;
     logic        credit_fits_restore;
     logic        credit_gated;
     logic        credit_room;
@@ -443,12 +452,12 @@ module frame_generator
     // The frame that entered in the cycle before is not yet in the restored
     // credit and is added to the units needed, and a control frame in the
     // same cycle selects the restored credit from its totals.
-    assign restore_class       = checkpoint_restore.frame.class_id;
+    assign restore_class       = head_class;
     assign restore_held        = credit_restored_held[16*restore_class +: 16];
     assign restore_update      = credit_restored_update[16*restore_class +: 16];
     assign pending_restore     = (committed_pending && (committed_pending_class == restore_class)) ? committed_pending_units : 8'd0;
-    assign fits_restore_held   = credit_covers(restore_held, checkpoint_restore.frame.units, pending_restore, 8'd0);
-    assign fits_restore_update = credit_covers(restore_update, checkpoint_restore.frame.units, pending_restore, 8'd0);
+    assign fits_restore_held   = credit_covers(restore_held, head_units, pending_restore, 8'd0);
+    assign fits_restore_update = credit_covers(restore_update, head_units, pending_restore, 8'd0);
     assign credit_fits_restore = credit_update ? fits_restore_update : fits_restore_held;
 
     always_ff @(posedge clk) begin
@@ -576,6 +585,63 @@ module frame_generator
 
     assign restore_now = replay_commit & checkpoint_head_valid;
     assign restore     = restore_now;
+
+    // Class and units of the head checkpoint, registered for the next cycle
+    // so that the restored credit flag starts from flops. Each candidate is
+    // the entry as it will stand, taking the write of this cycle's start and
+    // the write now under way, and the late commit and restore only select.
+    assign head_following = checkpoint_head + 3'd1;
+
+    always_comb begin
+        head_class_staying = checkpoint_restore.frame.class_id;
+        head_units_staying = checkpoint_restore.frame.units;
+        if (start && (checkpoint_tail == checkpoint_head)) begin
+            head_class_staying = record.class_id;
+            head_units_staying = record.units;
+        end
+
+        head_class_moving = checkpoint[head_following].frame.class_id;
+        head_units_moving = checkpoint[head_following].frame.units;
+        if (checkpoint_write && (checkpoint_write_index == head_following)) begin
+            head_class_moving = checkpoint_capture.frame.class_id;
+            head_units_moving = checkpoint_capture.frame.units;
+        end
+        if (start && (checkpoint_tail == head_following)) begin
+            head_class_moving = record.class_id;
+            head_units_moving = record.units;
+        end
+
+        head_class_cleared = checkpoint[0].frame.class_id;
+        head_units_cleared = checkpoint[0].frame.units;
+        if (checkpoint_write && (checkpoint_write_index == 3'd0)) begin
+            head_class_cleared = checkpoint_capture.frame.class_id;
+            head_units_cleared = checkpoint_capture.frame.units;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_class <= 3'd0;
+            head_units <= 8'd0;
+        end else if (restore_now) begin
+            head_class <= head_class_cleared;
+            head_units <= head_units_cleared;
+        end else if (frame_committed) begin
+            head_class <= head_class_moving;
+            head_units <= head_units_moving;
+        end else begin
+            head_class <= head_class_staying;
+            head_units <= head_units_staying;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst && restore_now) begin
+            assert ((head_class == checkpoint_restore.frame.class_id) && (head_units == checkpoint_restore.frame.units))
+                else $error("frame_generator: head copy class %0d units %0d, restored checkpoint class %0d units %0d",
+                            head_class, head_units, checkpoint_restore.frame.class_id, checkpoint_restore.frame.units);
+        end
+    end
 
     // The script engine registers its slot matches one cycle ahead, for the
     // index shown and the one after it. A restore moves the index back, so
