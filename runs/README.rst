@@ -52,6 +52,7 @@ r33   1bb3dd2    repairs after      0.0         0             +10.0  305       0
                  routing
 r34   338c12f    hold passes        +50.1       0             +5.0   -         -      31,810         ``r34_rtl_mends.rst``
 r35   1d200f7    detailed route     -20.7       -0.021        -53.6  256       41,034 32,251         ``r34_rtl_mends.rst``
+r36   1e66d79    detailed route     0.0         0             -31.3  354       52,979 32,504         ``r36_restored_credit.rst``
 ===== ========== ================== =========== ============= ====== ========= ====== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -124,6 +125,9 @@ route's repair and detailed route with that of ``906831d``. Its figures
 are those after global routing and its repair, with the overflow of the
 route, and its DRC column is the detailed router's count after the second
 iteration of a route that was stopped.
+r36 ran the RTL of ``1e66d79`` from synthesis with the flow of
+``8ea9fae``, and its figures are taken as r35's, with the detailed router's
+count after its second iteration.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

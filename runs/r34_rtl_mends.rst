@@ -156,7 +156,6 @@ fifth iteration and neither start reached one. Which part of the die holds
 them, and why this placement routes slower than r33's, is not known.
 
 6. What did not run
-
 ===================
 
 r34 was stopped 47 minutes into its global route, in its congestion

@@ -17,34 +17,35 @@ the upper power straps in brown.
 ## Targets
 
 The targets of the specification against what has been measured are listed
-below. A dash means that no run has measured it yet. The run of each figure
-is listed in `runs/README.rst` with its commit. The bench, mutant and
-coverage figures are those of commit `4bf45d5` (RTL of `1d200f7`), and the
-cell count is that of r35, which runs that RTL. The layout figures come
-from r33 (RTL of `1bb3dd2`) where it has measured them, and otherwise from
-routed runs of earlier RTL (see Status).
+below. A dash means that no run has measured it. Each run is listed in
+`runs/README.rst` with its commit, and each layout figure names the RTL
+that it is of. No layout of the current RTL has finished, so the routed
+figures are those of r18, the last layout that finished (RTL of `84b408d`),
+or of later runs of earlier RTL where named. The bench, mutant and
+coverage figures are those of commit `1e66d79`, and the cell count is that
+of r36, which runs the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core_clk, routed | 0 ps | -203.3 ps, -54.37 ns TNS, 880 endpoints (sign-off, r18); r33: -155.5 ps (459) on its extracted routed parasitics, 0.0 ps after the setup repair after routing (flow's timer, changed nets estimated) | r18, r33 |
-| Setup at TT and FF, core_clk, routed | 0 ps | -19.5 ps (23) at TT (sign-off), +67.7 ps at FF (flow's final report, met at sign-off) | r18 |
-| Hold at FF, func and shift, routed | 0 ps | -19.8 ps (22 endpoints) func, -41.5 ps (55) shift (sign-off, r18); r33: +10.0 ps func and shift after the hold passes after routing, before the route of their nets (flow's timer) | r18, r33 |
-| Hold at SS and TT, routed | 0 ps | SS met func, -42.3 ps (32) shift; TT -2.0 ps (1) func, -41.5 ps (34) shift (sign-off) | r18 |
-| Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `doc/hold_buffers.rst` | r18 |
+| Setup at SS, core_clk, routed | 0 ps | -203.3 ps, -54.37 ns TNS, 880 endpoints (sign-off, r18); r33: -155.5 ps (459) on its extracted routed parasitics, 0.0 ps after the setup repair after routing (flow's timer, changed nets estimated) | r18 (RTL of `84b408d`), r33 (RTL of `1bb3dd2`) |
+| Setup at TT and FF, core_clk, routed | 0 ps | -19.5 ps (23) at TT (sign-off), +67.7 ps at FF (flow's final report, met at sign-off) | r18 (RTL of `84b408d`) |
+| Hold at FF, func and shift, routed | 0 ps | -19.8 ps (22 endpoints) func, -41.5 ps (55) shift (sign-off, r18); r33: +10.0 ps func and shift after the hold passes after routing, before the route of their nets (flow's timer) | r18 (RTL of `84b408d`), r33 (RTL of `1bb3dd2`) |
+| Hold at SS and TT, routed | 0 ps | SS met func, -42.3 ps (32) shift; TT -2.0 ps (1) func, -41.5 ps (34) shift (sign-off) | r18 (RTL of `84b408d`) |
+| Hold buffers | 10% of standard-cell area | 3.71% (6,776 cells, 691.4 um2), table by cause in `doc/hold_buffers.rst` | r18 (RTL of `84b408d`) |
 | NAK at west to first replayed word east | at most 12, equal on every replay | 11 min, 11 max | bench, workload |
 | Received frame end to ACK out, east idle | at most 9 | 6 | bench, ack_turnaround |
 | Throughput, tx shortfall (cycles - words - replays) | at most 0 | -14 (9,002 cycles, 14 replays) | bench, workload |
 | Throughput, rx shortfall (cycles - words) | at most 0 | -7 | bench, workload |
 | Replay starts in the workload | at least 8 | 14 | bench, workload |
-| Skew within core_clk and ts_clk | 80 ps | core_clk 148.4 ps at SS, 145.3 at TT, 147.6 at FF; ts_clk 4.1 ps at SS (routed, before the repairs after routing); core_clk 78.0 ps (r26) and 110.2 ps (r28) at SS on the first global route of the H-tree | r24, r26, r28 |
-| Insertion delay, core_clk and ts_clk | 350 ps | core_clk 391.9 ps at SS, 339.8 at TT, 317.4 at FF; ts_clk 227.7 ps at SS (routed, before the repairs after routing) | r24 |
-| SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 |
-| Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 |
-| Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30, one more set aside), 80% (16 of 20); the survivors are in `tests/cases/README.rst`, section 4 | `signoff run` of `make ci` (function: lock, design, bench, coverage, mutants) on a clean clone of commit `4bf45d5` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | the same run at commit `4bf45d5` |
-| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32, r33) | r18, r24, r32, r33 |
-| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 120,619 with TRIGGER_SLOTS = 8 (119,393 in r33, 116,746 in r32) | synthesis of r35 |
+| Skew within core_clk and ts_clk | 80 ps | core_clk 148.4 ps at SS, 145.3 at TT, 147.6 at FF; ts_clk 4.1 ps at SS (routed, before the repairs after routing); core_clk 78.0 ps (r26) and 110.2 ps (r28) at SS on the first global route of the H-tree | r24 and r26 (RTL of `d501cf3`), r28 (RTL of `b6a7bab`) |
+| Insertion delay, core_clk and ts_clk | 350 ps | core_clk 391.9 ps at SS, 339.8 at TT, 317.4 at FF; ts_clk 227.7 ps at SS (routed, before the repairs after routing) | r24 (RTL of `d501cf3`) |
+| SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 (RTL of `84b408d`) |
+| Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 (RTL of `84b408d`) |
+| Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 (RTL of `84b408d`) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30, one more set aside), 75% (15 of 20); the survivors are in `tests/cases/README.rst`, section 4 | `signoff run` of `make ci` (function: lock, design, bench, coverage, mutants) on a clean clone of commit `1e66d79` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | the same run at commit `1e66d79` |
+| Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32, r33) | r18 (RTL of `84b408d`), r24 (RTL of `d501cf3`), r32 (RTL of `ad6d3c3`), r33 (RTL of `1bb3dd2`) |
+| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 121,998 with TRIGGER_SLOTS = 8 | synthesis of r36 (RTL of `1e66d79`) |
 
 ## Status
 
@@ -52,64 +53,46 @@ The design is **not signed off**. The outline is fixed (section 13.1 of the
 specification) at a core of 328.212 x 162.000 um inside a 2.16 um margin, a
 die of 332.532 x 166.320 um (55,306.7 um2).
 
-The RTL at `1d200f7` mends every fault of the retry controller, frame
+The RTL at `1e66d79` mends every fault of the retry controller, frame
 generator, script engine and transmit arbiter that the run records and the
 review table list, each with a bench case that fails on the RTL before its
 mend (`tests/cases/README.rst`). A control frame with the NAK flag that
 cannot start a replay (a bad FCS, a PCS error, e outside the window, or e
 passed by the ACK of a control frame one to three cycles ahead) makes no
 descriptor read, so runs of such frames leave no idle cycle inside a
-replay. A restored frame of a class whose credit check is on starts as
-early as any other, so a replay of one word that cuts a frame leaves one
-idle cycle (specification 5.5). The RTL passes all 12 bench runs and
-coverage. Section 2 of the test notes lists the weaknesses that are still
-known and not checked by the bench.
+replay. The credit flag of a restored frame is loaded from the restored
+credit, so a replay of one word that cuts a frame of a credit-checked class
+leaves one idle cycle, as with the check off (specification 5.5). The RTL
+passes all 12 bench runs and coverage. Section 2 of the test notes lists
+the weaknesses that are still known and not checked by the bench.
 
-r33 ran the RTL of `1bb3dd2` through its detailed route and the repairs
-after routing (`runs/r33_route.rst`). On the extracted parasitics of its
-routed database, setup at SS read -155.5 ps on 459 endpoints, led by the
-ring packer's byte offset into a bank write enable and its merge register,
-and the repairs after routing took setup to 0.0 ps and hold at FF to
-+10.0 ps in their own session, with the changed nets estimated from
-placement. The route of the changed nets did not finish, and the databases
-were then lost with the machine that held them, so r33 has no final
-database. r34 ran the RTL of `338c12f` up to its global route and was
-stopped there for the last mend.
+None of these mends is laid out yet. r36 lays out the RTL of `1e66d79`
+from synthesis (`runs/r36_restored_credit.rst`). After its global route and the setup repair on its
+parasitics, setup at SS read 0.0 ps with no failing endpoint, hold at FF
+-31.3 ps on 91 endpoints and hold at SS +5.8 ps, at 61% utilization with
+the route overflowed by 354 in the band above the ring row. Its detailed route on 14 threads
+left 112,389 violations after its first iteration (26 min) and 52,979
+after its second (33 min), at a peak of 46.4 GB, and was stopped in its
+third. No stage
+after the detailed route has run, so r36 has no routed timing, hold-buffer
+table or sign-off figure yet.
 
-r35 runs the RTL of `1d200f7` (`runs/r34_rtl_mends.rst`). After its global
-route and the setup repair on its parasitics, setup at SS read -20.7 ps on
-3 endpoints, all from the transmit arbiter's `middle` register, and hold at
-FF -53.6 ps on 158 endpoints, at 61% utilization with the route overflowed
-by 256. Its detailed route is much slower than r33's: on 8 threads the
-first iteration took 1 h 24 min and left 99,673 violations (r33: 31 min,
-67,690), and the second 1 h 39 min and 41,034 (r33: 42 min, 22,772), at a
-peak of 44.6 GB. Started again on 14 threads, it gave the same counts in
-40 and 59 minutes at a peak of 46.1 GB, so the flow now routes on 14
-threads. That start was stopped in its third iteration, past 40% of it
-(39,914 violations).
-No stage after the detailed route has run, so r35 has no routed timing,
-hold or sign-off figure yet.
+The last layout that finished is r18: the database of r17 (RTL of
+`84b408d`) with the route after the repairs of `30b96ff`
+(`runs/r18_eco_route.rst`). Its whole sign-off failed on slack (setup at
+SS -203.3 ps, hold in shift mode -42.3 ps), electrical (536 pins over slew
+at SS), clocks (port skew 102.9 ps at SS) and the project's clock check
+(core_clk skew 181.5 ps and insertion 492.0 ps at SS in r17). Every miss
+stands in `signoff/pending` with its figure and cause. The hold-buffer
+table in `doc/hold_buffers.rst` is that of r18's final database, and the
+layout picture is that of r17. The layout runs of later RTL up to r35
+reached at most the repairs after routing, and their figures are in
+`runs/README.rst`. Three clock trees have missed the skew limit (the
+tool's tree in r17, the branch trunk in r24, the H-tree in r26 and r28),
+because the router detours trunk branches through the band above the ring
+row (`runs/r27_comb_trials.rst`).
 
-The run before it, r32 of the RTL of `ad6d3c3` (`runs/r32_route.rst`), has
-no final database either. The route of its changed nets stopped on a pin
-without an access point (DRT-1231). The flow now routes, in up to two more
-tries, every net of the cells named in such stops before it falls back to
-routing every signal net. On r32's database that try passed the point of
-the stop, and was then stopped for memory.
-
-The last whole sign-off is that of run r18 (`runs/r18_eco_route.rst`). It
-failed on slack (setup at SS -203.3 ps, hold in shift mode -42.3 ps),
-electrical (536 pins over slew at SS), clocks (port skew 102.9 ps at SS)
-and the project's clock check (core_clk skew 181.5 ps and insertion
-492.0 ps at SS in r17). Every miss stands in `signoff/pending` with its
-figure and cause. Three clock trees have missed the skew limit (the tool's
-tree in r17, the branch trunk in r24, the H-tree in r26 and r28), because
-the router detours trunk branches through the band above the ring row
-(`runs/r27_comb_trials.rst`). The hold-buffer table in
-`doc/hold_buffers.rst` is that of r18's final database, and the layout
-picture is that of r17.
-
-The cell count is 120,619 after synthesis in r35 (against a first estimate
+The cell count is 121,998 after synthesis in r36 (against a first estimate
 of about 50,000). The 512-bit generator pipeline, the ring packing and
 rotation, the statistics and the replay contexts of eight descriptors each
 take most of it (`runs/r01_first_synthesis.rst`, `runs/r32_route.rst`).
