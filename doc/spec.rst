@@ -1038,20 +1038,23 @@ repair runs in separate passes by cause, one session a pass in this order:
 I/O, macro pins, the core and ts crossing, scan shift (in the shift SDC, chain
 links into scan inputs included), and skew within one tree. Each pass names
 its buffers hold_CAUSE_N, and the hold-buffer table is read from those names
-in the routed design. The same passes run again on the routed database, on
-its extracted parasitics, and name their buffers hold_CAUSE_route_N. Ahead of
-them, slew, load and setup are repaired there too, with new cells named
-repair_route_N and no buffer removed.
+in the routed design. After the global route and its setup repair the same
+passes run again, on the global route's parasitics, and name their buffers
+hold_CAUSE_route_N. The detailed route then routes every net, new ones
+included, and the final stage takes its database.
 
-The repaired database is then routed again in up to four tries
-(``flow/eco_route.tcl``), and the database of the try that completes is the
-one that the final stage takes. Each try starts from the database of the last
-hold pass, removes the wires of the nets it chooses, routes the whole design
-globally again so that every net gets a guide that counts the others, and
-routes the chosen nets in detail. A try is made only when the one before it
-stopped on a pin without an access point (DRT-1231). Any other failure, or a
-stop in the last try, ends the flow with an error. The nets of each try are
-given below, with the try number as in its log ``logs/5_4_eco_route_N.log``.
+The repairs on the routed database (``make eco``) are not part of the flow.
+They repair slew, load, setup and hold by cause on the extracted parasitics
+of the detailed route, with new cells named repair_route_N and
+hold_CAUSE_route_N, and route the changed nets again in up to four tries
+(``flow/eco_route.tcl``). ``make final FINAL_INPUT=5_4_eco_route`` then takes
+their database. Each try starts from the database of the last hold pass,
+removes the wires of the nets it chooses, routes the whole design globally
+again so that every net gets a guide that counts the others, and routes the
+chosen nets in detail. A try is made only when the one before it stopped on
+a pin without an access point (DRT-1231). Any other failure, or a stop in
+the last try, ends the flow with an error. The nets of each try are given
+below, with the try number as in its log ``logs/5_4_eco_route_N.log``.
 
 ===== ==========================================================================
 Try   Nets routed again
@@ -1067,9 +1070,9 @@ A cell is near a new cell (hold_CAUSE_route_N or repair_route_N) when it lies
 in the same row or the row above or below, with its lower left corner in one
 of the 2 um bins along x that the new cell spans or in the bin on either side
 of them. The scan enable nets are included because the stops seen so far
-were all on scan enable pins, on nets that no repair changed. When the chosen nets are more than 10% of the signal
-nets (``ECO_FULL_ROUTE_PCT``), every signal net is routed in that try. The
-tries run with jemalloc set to return freed pages at once
-(``ECO_ROUTE_MALLOC_CONF``), because a try holds about as much memory as the
-first detailed route.
+were all on scan enable pins, on nets that no repair changed. When the
+chosen nets are more than 10% of the signal nets (``ECO_FULL_ROUTE_PCT``),
+every signal net is routed in that try. The tries run with jemalloc set to
+return freed pages at once (``ECO_ROUTE_MALLOC_CONF``), because a try holds
+about as much memory as the first detailed route.
 

@@ -176,6 +176,10 @@ export HOLD_MARGIN_PS       = 5
 # at TT than at FF (runs/r26_htree_route.rst), so the margin covers only the
 # placement estimate of the nets that a pass creates.
 export ECO_HOLD_MARGIN_PS   = 10
+# The passes on the global route repair to the same margin. How far the
+# detailed route moves hold slack from the global route's estimate has not
+# been measured on this design.
+export ROUTE_HOLD_MARGIN_PS = 10
 export ECO_FULL_ROUTE_PCT   = 10
 # The route after the repairs starts on a routed die, so its first
 # iteration holds as much as the first detailed route's second (42 GB), and

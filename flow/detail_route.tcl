@@ -2,7 +2,7 @@
 # detail_route.tcl     Detailed routing
 # ==============================================================================
 source flow/setup.tcl
-read_db $::env(STAGE_DIR)/5_1_grt.odb
+read_db $::env(STAGE_DIR)/$::env(DRT_INPUT).odb
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -27,17 +27,19 @@ proc net_pins {} {
   return $pins
 }
 
-# New cells are named PREFIX_N. Every other routed cell that kept its master
-# is locked around the legalization, so that only new and resized cells move.
-# The nets to route again are written to nets_file: those whose pins changed
-# and those on a new or resized cell.
+# New cells are named PREFIX_N, numbered on from any cell of that name. Every
+# other routed cell that kept its master is locked around the legalization,
+# so that only new and resized cells move. The nets to route again are
+# written to nets_file: those whose pins changed and those on a new or
+# resized cell.
 proc legalize_repair {masters_before pins_before prefix nets_file} {
   set block [ord::get_db_block]
   set count 0
   set moved {}
   foreach inst [$block getInsts] {
     if {![dict exists $masters_before [$inst getName]]} {
-      $inst rename "${prefix}_[incr count]"
+      while {[$block findInst "${prefix}_[incr count]"] ne "NULL"} {}
+      $inst rename "${prefix}_$count"
       lappend moved $inst
     }
   }

@@ -4,7 +4,7 @@
 source flow/setup.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-load_stage $::env(STAGE_DIR)/5_4_eco_route.odb
+load_stage $::env(STAGE_DIR)/$::env(FINAL_INPUT).odb
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -77,8 +77,8 @@ SETUP_INPUTS     = $(BUILD_DIR)/4_1_cts.odb flow/setup.tcl flow/reports.tcl flow
 HOLD_INPUTS      = flow/setup.tcl flow/reports.tcl flow/hold_pass.tcl flow/hold_causes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 GRT_INPUTS       = $(BUILD_DIR)/$(HOLD_LAST).odb flow/setup.tcl flow/route_layers.tcl flow/global_route.tcl $(FUNC_SDC)
 GRT_REPAIR_INPUTS = $(BUILD_DIR)/5_1_grt_route.odb flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/global_route_repair.tcl $(FUNC_SDC)
-DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
-FINAL_INPUTS     = $(BUILD_DIR)/5_4_eco_route.odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
+DRT_INPUTS       = $(BUILD_DIR)/$(ROUTE_HOLD_LAST).odb flow/setup.tcl flow/detail_route.tcl
+FINAL_INPUTS     = $(BUILD_DIR)/$(FINAL_INPUT).odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
 IR_INPUTS        = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/ir_estimate.tcl $(FUNC_SDC)
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
@@ -188,20 +188,40 @@ $(BUILD_DIR)/5_1_grt.sha: $(BUILD_DIR)/5_1_grt_route.odb FORCE
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sha
 	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt.log flow/global_route_repair.tcl
 
-$(BUILD_DIR)/5_2_route.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
+# Hold is repaired by cause on the global route's parasitics, one pass a
+# session as before routing, so that the detailed route takes every new
+# net with the rest.
+ROUTE_HOLD_STAGES = 5_1_grt $(foreach cause,$(HOLD_CAUSES),5_1_hold_$(cause))
+ROUTE_HOLD_LAST   = 5_1_hold_$(lastword $(HOLD_CAUSES))
+ROUTE_HOLD_VARS   = $(GRT_VARS) ROUTE_HOLD_MARGIN_PS ECO_MAX_UTILIZATION
+ROUTE_HOLD_INPUTS = flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/hold_causes.tcl flow/eco_cells.tcl \
+                    flow/grt_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+define route_hold_pass
+$(BUILD_DIR)/5_1_hold_$(1).sha: $(BUILD_DIR)/$(2).odb FORCE
+	$$(call stamp,$(BUILD_DIR)/$(2).odb $$(ROUTE_HOLD_INPUTS),$$(ROUTE_HOLD_VARS))
+
+$(BUILD_DIR)/5_1_hold_$(1).odb: $(BUILD_DIR)/5_1_hold_$(1).sha
+	HOLD_CAUSE=$(1) HOLD_INPUT=$(2) HOLD_OUTPUT=5_1_hold_$(1) STAGE_DIR=$(BUILD_DIR) \
+	  $$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_hold_$(1).log flow/grt_hold.tcl
+endef
+$(foreach index,1 2 3 4 5,$(eval $(call route_hold_pass,$(word $(index),$(HOLD_CAUSES)),$(word $(index),$(ROUTE_HOLD_STAGES)))))
+
+$(BUILD_DIR)/5_2_route.sha: $(BUILD_DIR)/$(ROUTE_HOLD_LAST).odb FORCE
 	$(call stamp,$(DRT_INPUTS),$(DRT_VARS))
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha
 	@test -f $(DETAIL_ROUTE_ALLOCATOR) || { echo "no $(DETAIL_ROUTE_ALLOCATOR) (apt package libjemalloc2)" ; exit 1 ; }
-	LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
+	LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) DRT_INPUT=$(ROUTE_HOLD_LAST) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
 	  -log $(BUILD_DIR)/logs/5_2_route.log flow/detail_route.tcl
 
 # ------------------------------------------------------------------------------
 # Hold repair on the routed database
 # ------------------------------------------------------------------------------
-# The parasitics are extracted once. Slew, load and setup are repaired first,
-# then one hold pass a cause runs in a session of its own as before routing.
-# Each stage lists the nets that it changed, and those are routed last.
+# These stages run only for FINAL_INPUT=5_4_eco_route. The parasitics are
+# extracted once. Slew, load and setup are repaired first, then one hold
+# pass a cause runs in a session of its own as before routing. Each stage
+# lists the nets that it changed, and those are routed last.
 ECO_STAGES = 5_3_eco_design $(foreach cause,$(HOLD_CAUSES),5_3_eco_$(cause))
 ECO_LAST   = 5_3_eco_$(lastword $(HOLD_CAUSES))
 ECO_VARS   = $(DRT_VARS) ECO_HOLD_MARGIN_PS ECO_MAX_UTILIZATION
@@ -248,11 +268,15 @@ $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_4_eco_route.sha
 # ------------------------------------------------------------------------------
 # Final database, netlist, views and GDS
 # ------------------------------------------------------------------------------
-$(BUILD_DIR)/6_final.sha: $(BUILD_DIR)/5_4_eco_route.odb FORCE
+# The final stage takes the detailed route. With FINAL_INPUT=5_4_eco_route
+# it takes the route after the repairs on the routed database instead.
+FINAL_INPUT ?= 5_2_route
+
+$(BUILD_DIR)/6_final.sha: $(BUILD_DIR)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_VARS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/6_final.sha
-	STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
+	FINAL_INPUT=$(FINAL_INPUT) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_final.log flow/final.tcl
 
 # KLayout streams the DEF with the cells' GDS, through a technology file
 # that names the LEFs by absolute path.
