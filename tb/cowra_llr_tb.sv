@@ -401,11 +401,13 @@ module cowra_llr_tb;
     u_score.start_plan();
   endtask
 
-  task automatic start_engine();
+  // The answer to the START write comes back some 80 cycles after the
+  // first frame, so a case that must act sooner passes synced = 0.
+  task automatic start_engine(bit synced = 1);
     script.push_back(op_halt());
     load_script();
     u_ring.write(REG_CONTROL, 32'h1);
-    ring_sync();
+    if (synced) ring_sync();
   endtask
 
   task automatic set_register(logic [15:0] address, logic [31:0] value);
@@ -1265,6 +1267,7 @@ module cowra_llr_tb;
     check_one_word_replay(1'b0);
     check_one_word_replay(1'b1);
     check_one_word_replay(1'b1, 1'b1);
+    check_timeout_restore_credit();
 
     check_stats("cut");
     check_window("cut");
@@ -1378,6 +1381,121 @@ module cowra_llr_tb;
       u_partner.credit_ahead[0]  = -1;
       u_partner.credit_buffer[0] = -1;
     end
+  endtask
+
+  // ACK timeouts that cut a 9,216-byte frame of class 0, with its credit
+  // check on, behind two 64-byte frames. Ahead of the commit the partner
+  // sets its returned total of class 0 a few units or far below the
+  // consumed total of the cut frame's checkpoint, so the restored credit is
+  // negative. The frame must not start again until a control word returns
+  // its 144 units, and then within 60 cycles (spec 4.3, 5.3, 9).
+  //
+  // A timeout commit has no control word beside it, unlike the commit of a
+  // NAK, so the restore takes the credit held from the cycles before. The
+  // short word reaches its check (cycle 5 of spec 8.1) 1 to 4 or 60 cycles
+  // ahead of the commit. A word checked in the commit cycle itself delays a
+  // timeout commit by one cycle, so 0 is not tried. The first trial sends
+  // its word just after the cut frame starts, about 90 cycles ahead, and
+  // gives the distance from the first frame to the replay for the others.
+  task automatic check_timeout_restore_credit();
+    string what = "timeout restore with negative credit";
+    int    shortfalls[5] = '{1, 9, 144, 2000, 30000};
+    int    leads[5]      = '{60, 1, 2, 3, 4};
+    int    replay_offset = -1;
+
+    set_register(REG_ACK_TIMEOUT, 100);
+    u_partner.credit_ahead[0] = 1000;
+    u_partner.send_control(u_partner.expected, 1'b0);
+    wait_cycles(40);
+    set_register(REG_CREDIT_EN, 32'h01);
+    ring_sync();
+
+    for (int trial = 0; trial < 10; trial++) begin
+      int           shortfall = shortfalls[trial % 5];
+      int           lead = leads[(trial + trial / 5) % 5];
+      string        label = $sformatf("%s, returned total %0d under the checkpoint", what, shortfall);
+      int           cuts = u_score.cut_seen;
+      int           first_seq;
+      int           cut_seq;
+      int           west_cycle;
+      int           replay_cycle = -1;
+      int           credit_cycle;
+      int           resent_cycle = -1;
+      int           early_cycle = -1;
+      logic [15:0]  checkpoint_total;
+      logic [127:0] totals;
+      logic [63:0]  stall;
+      new_script();
+      add_send(2, 64, 0, 0);
+      add_send(1, 9216, 1, 0);
+      u_partner.acks_on = 0;
+      start_engine(1'b0);
+      first_seq = u_score.seq_base;
+      cut_seq = seq_add(first_seq, 2);
+      while (u_score.first_sop_cycle[2] < 0) @(negedge core_clk);
+      checkpoint_total = u_score.consumed[0] - 16'd144;
+
+      // Returned total below the checkpoint's consumed total
+      if (replay_offset < 0) west_cycle = u_score.first_sop_cycle[2] + 4;
+      else west_cycle = u_score.first_sop_cycle[0] + replay_offset - 11 - lead;
+      while (int'(cycle) < west_cycle - 1) @(posedge core_clk);
+      totals = u_partner.totals();
+      totals[15:0] = checkpoint_total - 16'(shortfall);
+      u_partner.send_control(u_partner.acked, 1'b0, 1'b0, totals, 1'b1);
+      @(posedge core_clk iff rx_valid === 1'b1 && rx_eop === 1'b1);
+      west_cycle = cycle;
+
+      // Timeout replay from the first frame
+      for (int k = 0; k < 400 && replay_cycle < 0; k++) begin
+        @(posedge core_clk);
+        if (is_data_sop(first_seq)) replay_cycle = cycle;
+      end
+      if (replay_cycle < 0) begin
+        fail($sformatf("%s: no timeout replay within 400 cycles (spec 5.5)", label));
+        break;
+      end
+      if (u_score.cut_seen == cuts) fail($sformatf("bench: %s: the timeout cut no frame", label));
+      if (replay_offset < 0) replay_offset = replay_cycle - u_score.first_sop_cycle[0];
+      else if (replay_cycle - 11 - west_cycle != lead)
+        fail($sformatf("bench: %s: short word %0d cycles ahead of the commit, not %0d", label,
+                       replay_cycle - 11 - west_cycle, lead));
+
+      // No start while the restored credit is short
+      for (int k = 0; k < 400; k++) begin
+        @(negedge core_clk);
+        if (early_cycle < 0 && is_data_sop(cut_seq)) early_cycle = cycle;
+      end
+      if (early_cycle >= 0)
+        fail($sformatf("%s: cut frame seq %0d sent again at cycle %0d with %0d units of credit, word %0d cycles ahead of the commit (spec 4.3, 5.3)",
+                       label, cut_seq, early_cycle, -shortfall, replay_cycle - 11 - west_cycle));
+
+      // Credit for exactly the cut frame
+      totals[15:0] = checkpoint_total + 16'd144;
+      u_partner.send_control(u_partner.acked, 1'b0, 1'b0, totals, 1'b1);
+      credit_cycle = cycle;
+      for (int k = 0; k < 60 && resent_cycle < 0; k++) begin
+        @(posedge core_clk);
+        if (is_data_sop(cut_seq)) resent_cycle = cycle;
+      end
+      if (resent_cycle < 0)
+        fail($sformatf("%s: cut frame seq %0d not sent again within 60 cycles of its credit (spec 4.3, 5.3)", label,
+                       cut_seq));
+
+      // Credit stall over the wait
+      read_stat_now(STAT_CREDIT_STALL, stall);
+      stall -= u_score.count[STAT_CREDIT_STALL];
+      if (resent_cycle >= 0 && (stall + 20 < credit_cycle - replay_cycle || stall > resent_cycle - replay_cycle + 6))
+        fail($sformatf("%s: credit_stall_cycles grew by %0d, with the credit returned %0d cycles after the replay (spec 9)",
+                       label, stall, credit_cycle - replay_cycle));
+      u_score.bump(STAT_CREDIT_STALL, stall);
+
+      wait_engine_idle(50);
+      settle(label);
+    end
+
+    set_register(REG_CREDIT_EN, 32'h0);
+    set_register(REG_ACK_TIMEOUT, 0);
+    u_partner.credit_ahead[0] = -1;
   endtask
 
   // ===========================================================================
