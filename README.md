@@ -22,7 +22,7 @@ below. A dash means that no run has measured it. Each run is listed in
 that it is of. No layout of the current RTL has finished, so the routed
 figures are those of r18, the last layout that finished (RTL of `84b408d`),
 or of later runs of earlier RTL where named. The bench, mutant and
-coverage figures are those of commit `1e66d79`, and the cell count is that
+coverage figures are those of commit `22d1e28`, and the cell count is that
 of r36, which runs the current RTL.
 
 | Target | Limit | Measured | Run |
@@ -42,8 +42,8 @@ of r36, which runs the current RTL.
 | SLVT share of cells | 35% | 20.8% of 124,920 cells, clock tree included | r17 (RTL of `84b408d`) |
 | Static IR drop per rail | 3% | 2.85% VDD, 2.35% VSS (sign-off, TT, 21 bumps a rail) | r17 (RTL of `84b408d`) |
 | Scan chains balanced | 16 chains within 10% | 1,124 flip-flops each; shift simulation passes (4,528 shift cycles) | r17 (RTL of `84b408d`) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30, one more set aside), 75% (15 of 20); the survivors are in `tests/cases/README.rst`, section 4 | `signoff run` of `make ci` (function: lock, design, bench, coverage, mutants) on a clean clone of commit `1e66d79` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | the same run at commit `1e66d79` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30, one more set aside), 80% (16 of 20); the survivors are in `tests/cases/README.rst`, section 4 | `make function` (lock, design, bench, coverage, mutants) at commit `22d1e28` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | the same run at commit `22d1e28` |
 | Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32, r33) | r18 (RTL of `84b408d`), r24 (RTL of `d501cf3`), r32 (RTL of `ad6d3c3`), r33 (RTL of `1bb3dd2`) |
 | Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 121,998 with TRIGGER_SLOTS = 8 | synthesis of r36 (RTL of `1e66d79`) |
 
