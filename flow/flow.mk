@@ -77,7 +77,7 @@ SETUP_INPUTS     = $(BUILD_DIR)/4_1_cts.odb flow/setup.tcl flow/reports.tcl flow
 HOLD_INPUTS      = flow/setup.tcl flow/reports.tcl flow/hold_pass.tcl flow/hold_causes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 GRT_INPUTS       = $(BUILD_DIR)/$(HOLD_LAST).odb flow/setup.tcl flow/route_layers.tcl flow/global_route.tcl $(FUNC_SDC)
 GRT_REPAIR_INPUTS = $(BUILD_DIR)/5_1_grt_route.odb flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/global_route_repair.tcl $(FUNC_SDC)
-DRT_INPUTS       = $(BUILD_DIR)/$(ROUTE_HOLD_LAST).odb flow/setup.tcl flow/detail_route.tcl
+DRT_INPUTS       = $(BUILD_DIR)/5_1_setup.odb flow/setup.tcl flow/detail_route.tcl
 FINAL_INPUTS     = $(BUILD_DIR)/$(FINAL_INPUT).odb flow/setup.tcl flow/reports.tcl flow/final.tcl $(FUNC_SDC)
 IR_INPUTS        = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/ir_estimate.tcl $(FUNC_SDC)
 
@@ -207,12 +207,19 @@ $(BUILD_DIR)/5_1_hold_$(1).odb: $(BUILD_DIR)/5_1_hold_$(1).sha
 endef
 $(foreach index,1 2 3 4 5,$(eval $(call route_hold_pass,$(word $(index),$(HOLD_CAUSES)),$(word $(index),$(ROUTE_HOLD_STAGES)))))
 
-$(BUILD_DIR)/5_2_route.sha: $(BUILD_DIR)/$(ROUTE_HOLD_LAST).odb FORCE
+# The scan pass times shift mode alone, so setup is repaired once more.
+$(BUILD_DIR)/5_1_setup.sha: $(BUILD_DIR)/$(ROUTE_HOLD_LAST).odb FORCE
+	$(call stamp,$(BUILD_DIR)/$(ROUTE_HOLD_LAST).odb flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/grt_setup.tcl $(FUNC_SDC),$(ROUTE_HOLD_VARS))
+
+$(BUILD_DIR)/5_1_setup.odb: $(BUILD_DIR)/5_1_setup.sha
+	ROUTE_HOLD_LAST=$(ROUTE_HOLD_LAST) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_setup.log flow/grt_setup.tcl
+
+$(BUILD_DIR)/5_2_route.sha: $(BUILD_DIR)/5_1_setup.odb FORCE
 	$(call stamp,$(DRT_INPUTS),$(DRT_VARS))
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha
 	@test -f $(DETAIL_ROUTE_ALLOCATOR) || { echo "no $(DETAIL_ROUTE_ALLOCATOR) (apt package libjemalloc2)" ; exit 1 ; }
-	LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) DRT_INPUT=$(ROUTE_HOLD_LAST) STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
+	LD_PRELOAD=$(DETAIL_ROUTE_ALLOCATOR) DRT_INPUT=5_1_setup STAGE_DIR=$(BUILD_DIR) $(OPENROAD_RUN) \
 	  -log $(BUILD_DIR)/logs/5_2_route.log flow/detail_route.tcl
 
 # ------------------------------------------------------------------------------
