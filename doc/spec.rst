@@ -1040,8 +1040,10 @@ links into scan inputs included), and skew within one tree. Each pass names
 its buffers hold_CAUSE_N, and the hold-buffer table is read from those names
 in the routed design. After the global route and its setup repair the same
 passes run again, on the global route's parasitics, and name their buffers
-hold_CAUSE_route_N. The detailed route then routes every net, new ones
-included, and the final stage takes its database.
+hold_CAUSE_route_N. The scan pass times shift mode alone, so setup is
+repaired once more after the last pass, with every hold buffer kept. The
+detailed route then routes every net, new ones included, and the final
+stage takes its database.
 
 The repairs on the routed database (``make eco``) are not part of the flow.
 They repair slew, load, setup and hold by cause on the extracted parasitics

@@ -112,7 +112,7 @@ a closing `N passed, N failed`.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages to placement, each saved under `build/cowra_llr/` and redone when its inputs' content changes |
 | `make cts` | Clock trees, setup repair, and hold repair in five passes by cause |
-| `make route` | Global routing with setup repair, hold repair in five passes by cause on its parasitics, and detailed routing |
+| `make route` | Global routing with setup repair, hold repair in five passes by cause and a last setup repair on its parasitics, and detailed routing |
 | `make eco` | Not part of the flow: slew, load and setup repair, then hold repair in five passes by cause, on the routed database's extracted parasitics, and routing of the changed nets and of the scan enable nets beside new cells, or of every signal net when more than 10% of them changed; a stop on a pin without access (DRT-1231) gives two tries that also route every net of the named cells, then one of every signal net; `make final FINAL_INPUT=5_4_eco_route` takes its database |
 | `make final` | Fill, final database, netlist, SPEF and GDS, from the detailed route |
 | `make views` | Hand-off Liberty (one corner a session), LEF, SPEF, netlist, SDC and GDS under `build/cowra_llr/views/` |
