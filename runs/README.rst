@@ -53,6 +53,7 @@ r33   1bb3dd2    repairs after      0.0         0             +10.0  305       0
 r34   338c12f    hold passes        +50.1       0             +5.0   -         -      31,810         ``r34_rtl_mends.rst``
 r35   1d200f7    detailed route     -20.7       -0.021        -53.6  256       41,034 32,251         ``r34_rtl_mends.rst``
 r36   1e66d79    detailed route     0.0         0             -31.3  354       52,979 32,504         ``r36_restored_credit.rst``
+r37   1e66d79    detailed route     0.0         0             -21.6  354       55,251 32,814         ``r37_route_hold.rst``
 ===== ========== ================== =========== ============= ====== ========= ====== ============== ==========================
 
 Area is the design area reported after placement (standard cells and
@@ -128,6 +129,12 @@ iteration of a route that was stopped.
 r36 ran the RTL of ``1e66d79`` from synthesis with the flow of
 ``8ea9fae``, and its figures are taken as r35's, with the detailed router's
 count after its second iteration.
+r37 ran the same RTL from synthesis with the flow of ``8ea9fae`` up to the
+setup repair after global routing and that of ``2dbe93e`` after it. Its
+figures are those after the hold passes and the last setup repair on the
+global route's parasitics, with the overflow of the route and the design
+area of the same report, and its DRC column is the detailed router's count
+after the last iteration that ended before the route was stopped.
 
 ``signoff.csv`` is written by ``signoff run --record`` on a whole run, and
 holds the main figures that the next run is held to.

@@ -23,7 +23,7 @@ that it is of. No layout of the current RTL has finished, so the routed
 figures are those of r18, the last layout that finished (RTL of `84b408d`),
 or of later runs of earlier RTL where named. The bench, mutant and
 coverage figures are those of commit `22d1e28`, and the cell count is that
-of r36, which runs the current RTL.
+of r36 and r37, which run the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ of r36, which runs the current RTL.
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30, one more set aside), 80% (16 of 20); the survivors are in `tests/cases/README.rst`, section 4 | `make function` (lock, design, bench, coverage, mutants) at commit `22d1e28` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | the same run at commit `22d1e28` |
 | Routing DRC | none | 0 router violations, kit deck clean, LVS of the metal clean (r18); 0 router violations after detailed routing (r24, r32, r33) | r18 (RTL of `84b408d`), r24 (RTL of `d501cf3`), r32 (RTL of `ad6d3c3`), r33 (RTL of `1bb3dd2`) |
-| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 121,998 with TRIGGER_SLOTS = 8 | synthesis of r36 (RTL of `1e66d79`) |
+| Cells | about 107,000 in the specification since RTL freeze, first estimate about 50,000 (ceiling 100,000) | 121,998 with TRIGGER_SLOTS = 8 | synthesis of r36 and r37 (RTL of `1e66d79`) |
 
 ## Status
 
@@ -66,16 +66,23 @@ leaves one idle cycle, as with the check off (specification 5.5). The RTL
 passes all 12 bench runs and coverage. Section 2 of the test notes lists
 the weaknesses that are still known and not checked by the bench.
 
-None of these mends is laid out yet. r36 lays out the RTL of `1e66d79`
-from synthesis (`runs/r36_restored_credit.rst`). After its global route and the setup repair on its
-parasitics, setup at SS read 0.0 ps with no failing endpoint, hold at FF
--31.3 ps on 91 endpoints and hold at SS +5.8 ps, at 61% utilization with
-the route overflowed by 354 in the band above the ring row. Its detailed route on 14 threads
-left 112,389 violations after its first iteration (26 min) and 52,979
-after its second (33 min), at a peak of 46.4 GB, and was stopped in its
-third. No stage
-after the detailed route has run, so r36 has no routed timing, hold-buffer
-table or sign-off figure yet.
+None of these mends is laid out yet. r37 lays out the RTL of `1e66d79`
+from synthesis with the flow of `2dbe93e` (`runs/r37_route_hold.rst`). In
+that flow hold is repaired by cause on the global route's parasitics, and
+setup once more after those passes, so that one detailed route takes every
+net and the final stage takes it. Before its detailed route, setup at SS
+read 0.0 ps with no failing endpoint, hold at FF -21.6 ps on one endpoint
+and hold at SS +18.5 ps, at 62% utilization, with 5,610 hold buffers and
+the global route overflowed by 354 in the band above the ring row (on M6
+and M7, the clock layers). Its detailed route on 14 threads left 114,144
+violations after its first iteration (41 min) and 55,251 after its second
+(56 min), at a peak of 47.5 GB, and was stopped at the start of its third.
+No stage after the detailed route has run, so r37 has no routed timing, final database,
+hold-buffer table or sign-off figure yet. The repairs on the routed
+database and the second route of their nets (`make eco`, then
+`make final FINAL_INPUT=5_4_eco_route`) are no longer part of the flow
+or of CI. They stay in the tree and are started that way at `cbda84b`,
+where they have not yet been run on the flow's own detailed route.
 
 The last layout that finished is r18: the database of r17 (RTL of
 `84b408d`) with the route after the repairs of `30b96ff`
